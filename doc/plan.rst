@@ -320,9 +320,10 @@ cycles, 30% inside the limit. Merge is the
 largest phase in every scene: the union-find serves about one pair every two cycles and the pair scheduler waits for it
 to drain at every group of queries.
 
-Area. The macros take 9,707 um2 (nine 16.72 x 42 um banks and one 20.33 x 166.6 um cell table). With our estimate of
-6,300 um2 of standard cells before scan, 53% utilization gives a core near 246 x 123 um (2:1, long side east-west). The
-outline is fixed at RTL freeze from the synthesized area.
+Area. The macros take 9,707 um2 (nine 16.72 x 42 um banks and one 20.33 x 166.6 um cell table). The placed design has
+about 9,800 um2 of standard cells with scan. The cell table can stand only unrotated (see Floorplan), so the core must be
+at least 166.6 um tall, and the fixed 2:1 shape then sets the outline below at about 33% utilization. At the 53% starting
+figure the core would be about 271 x 136 um, which cannot hold the cell table.
 
 Timing. At 1250 ps with 35 ps of setup uncertainty and the 1.113 late derate, a path has about 1,090 ps of undereated
 cell and wire delay. The fakeram's 218 ps clock-to-output becomes 267 ps with the aged and typical-view derates, so a
@@ -340,36 +341,33 @@ which are estimates because the SRAM models are abstract) and 20 to 30 mW of log
 Floorplan
 ---------
 
-The floorplan follows the data flow. Coordinates are from the core's south-west corner and move with the outline.
+The floorplan follows the data flow. The die is 346.14 x 174.15 um and the core 343.98 x 171.99 um (637 rows of 6,370
+sites), 1.08 um from the die edge on every side. Coordinates are from the core's south-west corner.
 
 - The stream pins fill the south edge in the DSP's order: det_data bit 0 nearest the west corner up to bit 63,
   det_type, det_valid, det_ready, then clu_data bit 0 to 127, clu_type, clu_valid and clu_ready, on M5 at about 1.1 um
-  pitch. Clocks and resets are on the west edge, test and scan pins on the east edge.
-- The cell table lies along the north edge from the west corner, rotated R90 (166.6 x 20.3 um), pins facing south. Its
-  92 signal pins are spread over its whole length, so a 15 um channel runs under it, holding its pin registers, the
-  binner and the range lookup.
-- The four detection banks and the sort list form a row under that channel, unrotated, in facing pairs (MY and R0) with
-  a 15 um channel between the two banks of a pair, the sort list last with its channel to the east.
-- The union table and the three moment macros form the east group: two columns of two at the east edge, pins facing
-  west, with a 15 um channel in front of each column.
+  pitch. Clocks and resets are on the west edge below the cell table, test and scan pins on the east edge.
+- The cell table stands unrotated and mirrored (MY) in the north-west corner, flush with the west and north edges, its
+  pins facing east. A 15 um channel in front of it holds its pin registers and the binner.
+- The sort list and the four detection banks form a row along the north edge east of that channel. The sort list faces
+  west into the cell table's channel, and the banks follow in facing pairs (MY and R0) with a 15 um channel between the
+  two banks of a pair.
+- The union table and the three moment macros form the east group: two columns of two at the north-east corner, pins
+  facing west, with a 15 um channel in front of each column.
 - The lanes and pair scheduler sit under the bank row, the union-find and moment accumulator beside the east group, the
   input FIFO at the south-west by its pins and the output FIFO under the east group by its pins.
 - Channels in front of macro pins are at least 15 um, since shorter rows beside a macro get no taps and each macro input
   needs room for about five hold buffers. Macros sit flush with the core edge where they meet it.
 
-The trial global route disproved the rotated cell table: with the kit's abstract none of its 92 pins has an access
-point in any rotation, because the M4 pins then lie on a horizontal face and the via enclosure reaches into the macro's
-M4 obstruction (runs/trial_global_route.rst). Unrotated, every pin is reached. The cell table must therefore stand
-unrotated, at the west edge with its pins facing east, which needs a core at least about 169 um tall. A 2:1 outline
-with the long side east-west is then about 340 x 170 um, near 32% utilization instead of the 53% starting figure. This
-outline is settled before RTL freeze; until then the floorplan scripts keep the plan above.
+The architecture first turned the cell table R90 along the north edge. With the kit's abstract none of its 92 pins then
+has an access point in any rotation, because the M4 pins lie on a horizontal face and the via enclosure reaches into the
+macro's M4 obstruction (runs/trial_global_route.rst). Unrotated, every pin of all ten macros is reached.
 
 Power
 -----
 
-M1 and M2 carry the rails. M5 and M6 straps cross the cells and the unrotated macros' M4 supply stripes, and M8 and M9
-form the top mesh that the chip grid joins. The cell table's M4 stripes run north-south once it is rotated, parallel to
-M5, so it gets its own macro grid of M6 straps with M4 to M6 connections. M7 carries signals and clock trunks and only
+M1 and M2 carry the rails. M5 and M6 straps cross the cells and the macros' M4 supply stripes, and M8 and M9 form the
+top mesh that the chip grid joins. M7 carries signals and clock trunks and only
 via landings of the grid.
 
 Verification

@@ -39,11 +39,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # FLOORPLAN
-# Trial outline: 53% of the synthesized area including macros, twice as wide as tall.
-# At RTL freeze this becomes a fixed DIE_AREA and CORE_AREA.
-export CORE_UTILIZATION   = 53
-export CORE_ASPECT_RATIO  = 0.5
-export CORE_MARGIN        = 1
+# Fixed 2:1 core sized by the unturned cell table: 637 rows (171.99 um) by 6370 sites (343.98 um),
+# 1.08 um from the die edge on every side.
+export DIE_AREA           = 0 0 346.14 174.15
+export CORE_AREA          = 1.08 1.08 345.06 173.07
 export FLOORPLAN_PLAN     = $(FLOW_DIR)/floorplan_plan.tcl
 export PIN_ORDER_FILE     = $(FLOW_DIR)/pin_order.txt
 export FOOTPRINT_TCL      = $(FLOW_DIR)/io_pins.tcl
@@ -67,6 +66,15 @@ export FLOW_GUARDS_TCL       = $(FLOW_DIR)/flow_guards.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_STITCH_TCL    = $(FLOW_DIR)/scan_stitch.tcl
 
+# CLOCK TREE
+# The SDC is read again in the post-tree hook, with propagated clocks, and timing is repaired
+# there at both corners.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_REPORT_METRICS    = 1
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -88,4 +96,5 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/scan_domain
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_GUARDS_TCL) $(SCAN_STITCH_TCL) $(FLOW_DIR)/scan_domains.tcl
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(FLOW_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

@@ -29,30 +29,32 @@ proc macro_size {name} {
 }
 
 # CELL TABLE
-# Turned R90, so its pins, on the west side of the master, face south; flush with the north-west corner.
-lassign [macro_size u_cell_table.u_macro] master_width master_height
-set cell_table_width $master_height
-set cell_table_height $master_width
-set placements [list [list u_cell_table.u_macro R90 $core_left [expr {$core_top - $cell_table_height}]]]
+# Unturned, because a turned cell table has no pin access on M4. MY turns its pins east, toward
+# the logic; flush with the north-west corner.
+lassign [macro_size u_cell_table.u_macro] cell_table_width cell_table_height
+set cell_table_bottom [expr {$core_top - $cell_table_height}]
+set placements [list [list u_cell_table.u_macro MY $core_left $cell_table_bottom]]
 set cell_table_right [expr {$core_left + $cell_table_width}]
 
 # BANK ROW
-# Facing pairs under the cell table's channel: MY turns the pins east, R0 keeps them west.
-set bank_row_top [expr {$core_top - $cell_table_height - $pin_channel}]
-set x $core_left
+# Along the north edge from the cell table's channel. The sort list faces that channel, and
+# the banks follow in facing pairs: MY turns the pins east, R0 keeps them west.
+set x [expr {$cell_table_right + $pin_channel}]
+set bank_row_bottom $core_top
 foreach {name orientation} {
+    u_sort_list.u_macro R0
     u_det_bank0.u_macro MY
     u_det_bank1.u_macro R0
     u_det_bank2.u_macro MY
     u_det_bank3.u_macro R0
-    u_sort_list.u_macro MY
 } {
     lassign [macro_size $name] width height
-    set bank_row_bottom [expr {$bank_row_top - $height}]
-    lappend placements [list $name $orientation $x $bank_row_bottom]
+    set y [expr {$core_top - $height}]
+    lappend placements [list $name $orientation $x $y]
+    set bank_row_bottom [expr {min($bank_row_bottom, $y)}]
     set x [expr {$x + $width + ($orientation eq "MY" ? $pin_channel : $back_gap)}]
 }
-set bank_row_right $x
+set bank_row_right [expr {$x - $back_gap}]
 
 # EAST GROUP
 # Two columns of two against the east edge, pins facing west, a channel in front of each column.

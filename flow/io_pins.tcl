@@ -64,8 +64,8 @@ if {[llength [lsort -unique $named]] != [llength $named]} {
 }
 
 # EDGES
-# South: the DSP streams across the whole edge from the west corner. West and east: the
-# stretch below the macros, spread evenly.
+# South: the DSP streams across the whole edge from the west corner. West: the stretch under
+# the cell table. East: the stretch below the east group. Both spread evenly.
 dict for {edge entry} $edges {
     lassign $entry layer pins
     switch -- $edge {
@@ -75,10 +75,11 @@ dict for {edge entry} $edges {
             set pitch [expr {floor(($die_right - $die_left - 2 * $corner) / [llength $pins] / $step) * $step}]
         }
         west {
+            # The cell table covers the west edge down to a few um above the core's corner.
             lassign [track_grid $layer y] origin step width
-            set span [expr {$bank_row_bottom - $core_bottom - 2 * $corner}]
+            set span [expr {$cell_table_bottom - $halo - $core_bottom}]
             set pitch [expr {floor($span / [llength $pins] / $step) * $step}]
-            set start [expr {$core_bottom + $corner + $pitch / 2}]
+            set start [expr {$core_bottom + $pitch / 2}]
         }
         east {
             lassign [track_grid $layer y] origin step width

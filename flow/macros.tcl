@@ -48,8 +48,7 @@ foreach placement $placements {
         [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 
-# Every macro is placed above. rtl_macro_placer, which ORFS runs next, measures the turned
-# cell table with its unturned size and stops (MPL-0006), so it is passed over in this stage.
+# Every macro is placed above, so rtl_macro_placer, which ORFS runs next, is passed over.
 proc rtl_macro_placer {args} {
     puts "macros: every macro is placed by MACRO_PLACEMENT_TCL, rtl_macro_placer not run"
 }

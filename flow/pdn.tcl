@@ -23,18 +23,8 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 # V8 cuts closer than this break the GDS check.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# UNROTATED MACROS
-# Their M4 supply stripes run east-west under the M5 straps.
+# MACROS
+# Every macro is unturned or mirrored. Their M4 supply stripes run east-west under the M5 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
     -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
 add_pdn_connect -grid macros -layers {M4 M5}
-
-# CELL TABLE
-# Turned R90, its M4 stripes run north-south beside the M5 straps, so M6 straps of its own
-# cross them at twice the core density. The core straps stop at its grid, so these M6
-# straps rise straight to the M9 mesh.
-define_pdn_grid -name cell_table -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} \
-    -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
-add_pdn_stripe -grid cell_table -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_connect -grid cell_table -layers {M4 M6}
-add_pdn_connect -grid cell_table -layers {M6 M9} -cut_pitch 0.114
