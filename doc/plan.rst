@@ -332,7 +332,12 @@ next cycle. The stream ports have 660 ps of outside delay in a 1,667 ps period, 
 from a pin to its first flop or from the last flop to a pin, so both streams are registered at the FIFOs.
 
 Clocks. The clock trees must keep skew within 80 ps in each domain and transitions within 75 ps at every corner. The
-trunks run on M5 to M7, where the resistance is a third of the lower layers', and the leaves on M2 to M4.
+trunks run on M5 to M7, where the resistance is a third of the lower layers', and the leaves on M2 to M4. The tree
+is built of BUFx12 (LVT) and sized for M5 wires. The tree builder would give the macros a tree of their own, clocked
+well ahead of the flops around them, so their clock pins are taken off before the tree and joined afterwards to the
+ungated leaf whose buffer stands nearest each pin. Each clock gate is then moved to the depth of the ungated tree at
+which its own subtree ends at the mean arrival of the ungated flops. Every fakeram input needs 50 ps of hold at every
+corner, so the macro inputs take most of the hold buffers.
 
 IR drop. The limit is 2% of 0.70 V, 14 mV, on each rail, shared with the chip grid above the block's M9 pins. We keep
 1.5% (10.5 mV) for the block. We estimate 12.8 mW for the macros (1.2 mW for each 256x64 and 2.0 mW for the 2048x39,
@@ -346,7 +351,8 @@ sites), 1.08 um from the die edge on every side. Coordinates are from the core's
 
 - The stream pins fill the south edge in the DSP's order: det_data bit 0 nearest the west corner up to bit 63,
   det_type, det_valid, det_ready, then clu_data bit 0 to 127, clu_type, clu_valid and clu_ready, on M5 at about 1.1 um
-  pitch. Clocks and resets are on the west edge below the cell table, test and scan pins on the east edge.
+  pitch. Clocks, resets and test_mode are on the west edge below the cell table, beside the clock muxes that they
+  feed. scan_en and the scan data pins are on the east edge.
 - The cell table stands unrotated and mirrored (MY) in the north-west corner, flush with the west and north edges, its
   pins facing east. A 15 um channel in front of it holds its pin registers and the binner.
 - The sort list and the four detection banks form a row along the north edge east of that channel. The sort list faces

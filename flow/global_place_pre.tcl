@@ -17,3 +17,46 @@ foreach {west_name east_name} {
         [ord::dbu_to_microns [$west xMax]] [ord::dbu_to_microns $bottom] \
         [ord::dbu_to_microns [$east xMin]] [ord::dbu_to_microns $top]]
 }
+
+# CLOCK MUXES
+# The clock pins and test_mode enter on the west edge under the cell table. The clock muxes
+# are fixed beside them in the rows below the cell table, so that scan_clk, test_mode and
+# the functional clocks reach them on short wires; left to the placer, they stood near the
+# middle of the core and scan_clk reached them with a 311 ps transition.
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set mux_x [expr {[$core xMin] + [ord::microns_to_dbu 3.0]}]
+set mux_x [expr {$mux_x - ($mux_x - [$core xMin]) % $site_width}]
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+    list [lindex [$row getOrigin] 1] $row
+}]]
+set row_index 2
+foreach mux {u_core_clock_mux u_dsp_clock_mux} {
+    set row [lindex $rows $row_index 1]
+    set row_y [lindex [$row getOrigin] 1]
+    set x $mux_x
+    foreach cell {u_inv u_mux} {
+        set inst [$block findInst $mux.$cell]
+        if {$inst eq "NULL"} {
+            error "global_place_pre.tcl: $mux.$cell not found"
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth] + 2 * $site_width}]
+    }
+    incr row_index 4
+}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [string match u_*_clock_mux.* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach mux {u_core_clock_mux u_dsp_clock_mux} {
+        foreach cell {u_inv u_mux} {
+            set mux_box [[$block findInst $mux.$cell] getBBox]
+            if {[$box xMin] < [$mux_box xMax] && [$mux_box xMin] < [$box xMax]
+                    && [$box yMin] < [$mux_box yMax] && [$mux_box yMin] < [$box yMax]} {
+                error "global_place_pre.tcl: $mux.$cell overlaps [$inst getName]"
+            }
+        }
+    }
+}

@@ -1,10 +1,14 @@
 include = "signoff/sundog_pcc.limits.toml"
 design = "design.json"
 
+# The flow variant whose results are judged (make signoff passes FLOW_VARIANT).
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/sundog_pcc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sundog_pcc/base/6_final.odb"
-gds = "build/flow/results/asap7/sundog_pcc/base/6_final.gds"
+synth = "build/flow/results/asap7/sundog_pcc/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/sundog_pcc/$variant/6_final.odb"
+gds = "build/flow/results/asap7/sundog_pcc/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
