@@ -64,8 +64,10 @@ architecture, rows S1 to S5 from a second review of the plan.
      - minor
      - An M6 macro grid with M4 to M6 connections over the cell table; pin access proved at the trial route. The trial
        route disproved it: no pin of the rotated cell table has an access point (0 of 92, every rotation), because its
-       M4 pins then lie on a horizontal face. Still open: the cell table must stay unrotated, so the outline grows.
-     - trial global route (runs/trial_global_route.rst); signoff macros and grid checks not run yet
+       M4 pins then lie on a horizontal face. The cell table now stands unrotated (MY) at the west edge, pins east, on
+       the taller fixed outline, and its M4 stripes run under the M5 straps like the other macros'.
+     - trial global route (runs/trial_global_route.rst); pin access of every macro pin in the routed pass
+       (runs/full_pass.rst); signoff macros and grid checks in the full sign-off run
    * - R10
      - With a register at the macro pins the find loop grows, and a third write in flight is missing from the row read.
      - minor

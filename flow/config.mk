@@ -80,9 +80,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # GLOBAL ROUTING
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_pre.tcl
 # The router holds clock nets to their layers only loosely. This hook routes the clock nets
 # again by class on their own layers and stops the stage if any is off them.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
 
 # STAGE DEPENDENCIES
 # ORFS does not track the hook scripts' own inputs, so they are added to the stage that reads them.
@@ -97,4 +101,4 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TC
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(FLOW_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
-$(FLOW_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
+$(FLOW_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)

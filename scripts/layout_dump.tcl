@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set kind macro
-  } elseif {[string match "TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]]} {
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set kind filler
   } elseif {[string match "*CK*" [$master getName]] || [string match "clkbuf*" [$inst getName]]} {
     set kind clock
