@@ -36,8 +36,10 @@ set_output_delay {*}$outside -max 660 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # SCAN OUTPUTS
-# In functional mode scan_out follows the last flop of each chain and has no receiver.
-set_output_delay 0 -clock core_clk [get_ports {scan_out[*]}]
+# In functional mode scan_out follows the last flop of each chain and has no receiver. Chains
+# 0 to 6 hold core_clk flops and chain 7 dsp_clk flops.
+set_output_delay 0 -clock core_clk [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay 0 -clock dsp_clk [get_ports {scan_out[7]}]
 # Only the tester reads scan_out, in shift mode, where shift.sdc times it; in functional mode nothing receives it.
 set_false_path -to [get_ports {scan_out[*]}]
 
@@ -76,19 +78,15 @@ proc bound_crossing {from to} {
 # after its write pointer has passed the two synchroniser stages, so its paths into the read
 # clock get the same bound as the pointers.
 foreach {fifo read_clock} {u_det_fifo core_clk u_clu_fifo dsp_clk} {
-    set first_stages [crossing_registers $fifo.*sync_stage1*]
-    bound_crossing [crossing_registers $fifo.write_gray*] $first_stages
-    bound_crossing [crossing_registers $fifo.read_gray*] $first_stages
+    # Gray write pointer into the read side's synchroniser.
+    bound_crossing [crossing_registers $fifo.write_gray*] [crossing_registers $fifo.u_write_gray_sync.sync_stage1*]
+    # Gray read pointer into the write side's synchroniser.
+    bound_crossing [crossing_registers $fifo.read_gray*] [crossing_registers $fifo.u_read_gray_sync.sync_stage1*]
+    # Storage rows into the read clock, read only behind the synchronised write pointer.
     bound_crossing [crossing_registers $fifo.g_row*row_data*] [get_clocks $read_clock]
 }
 
-set status_first_stages {}
-foreach register [crossing_registers *sync_stage1*] {
-    if {![string match u_*_fifo.* [get_full_name $register]]} {
-        lappend status_first_stages $register
-    }
-}
-if {[llength $status_first_stages] == 0} {
-    error "func.sdc: no status synchroniser outside the FIFOs"
-}
-bound_crossing [get_clocks {core_clk dsp_clk}] $status_first_stages
+# Link handshake levels from dsp_clk into the core side's synchroniser.
+bound_crossing [get_clocks dsp_clk] [crossing_registers u_link_core.*sync_stage1*]
+# Link handshake levels and the core reset from core_clk into the dsp side's synchronisers.
+bound_crossing [get_clocks core_clk] [crossing_registers u_link_dsp.*sync_stage1*]

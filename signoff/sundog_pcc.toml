@@ -81,3 +81,45 @@ name = "scan_*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "dsp_rst_n"]
+reason = "in scan modes test_mode bypasses the reset synchronisers, and the tester holds both resets released while it shifts"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+reason = "core reset, asserted at once and released through its two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["dsp_rst_n"]
+to = ["u_dsp_reset_sync.sync_stage1", "u_dsp_reset_sync.sync_stage2"]
+reason = "stream reset, asserted at once and released through its two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.sync_stage2"]
+reason = "the core reset closes the stream ports through a two-stage synchroniser in the stream link"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_core.core_flush", "u_link_core.core_hold", "u_link_dsp.state[1]"]
+reason = "single-bit levels of the link handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_det_fifo.write_gray", "u_det_fifo.read_gray", "u_clu_fifo.write_gray", "u_clu_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_det_fifo.g_row[*].row_data", "u_clu_fifo.g_row[*].row_data"]
+reason = "FIFO words, read only from rows that the synchronised write pointer has passed"
