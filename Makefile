@@ -26,8 +26,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: all ci platform synth floorplan place check-floorplan tests test-platform test-check-floorplan \
-	floorplan-image clean-flow check-cases test-model function early test-guards fourstate test-fourstate scan-sim test-scan-sim
+.PHONY: all ci platform synth floorplan place cts grt route finish signoff signoff-run scan-sim-final eco check-floorplan tests test-platform test-check-floorplan \
+	floorplan-image clean-flow check-cases test-model function early test-guards fourstate test-fourstate scan-sim test-scan-sim \
+	check-layout test-check-layout
 
 all: place check-floorplan
 
@@ -49,6 +50,18 @@ floorplan: platform
 place: platform
 	$(ORFS) place
 
+cts: platform
+	$(ORFS) cts
+
+grt: platform
+	$(ORFS) $(RESULTS_DIR)/5_1_grt.odb
+
+route: platform
+	$(ORFS) route
+
+finish: platform
+	$(ORFS) finish
+
 # FLOORPLAN CHECK
 check-floorplan: place
 	$(ORFS) vars
@@ -64,6 +77,37 @@ floorplan-image: place
 	ODB_FILE=$(RESULTS_DIR)/3_place.odb DEF_FILE=$(RESULTS_DIR)/3_place.def \
 		$(OPENROAD) $(FLOW_HOME)/scripts/write_def.tcl
 	$(PYTHON_EXE) flow/floorplan_image.py $(RESULTS_DIR)/3_place.def $(REPORTS_DIR)/3_place.png $(IMAGE_LEFS)
+
+# SIGN-OFF
+# The full run of the sign-off command and the project's own scripts on the final database.
+# Each part runs even when an earlier one fails (make -k), and the target fails if any did.
+signoff: signoff-run scan-sim-final fourstate check-layout
+
+signoff-run: finish
+	signoff run signoff/sundog_pcc.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/$(FLOW_VARIANT)
+
+scan-sim-final: finish
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --chains $(SCAN_CHAINS) --database $(RESULTS_DIR)/6_final.odb \
+		--work $(SCAN_WORK)/final
+
+# TIMING ECO
+# flow/eco.tcl repairs the routed database of ECO_SOURCE with the sign-off parasitics of its
+# last full run, into the variant ECO_VARIANT, whose final report and GDS follow. Sign-off
+# then judges it with FLOW_VARIANT=$(ECO_VARIANT).
+ECO_SOURCE  ?= base
+ECO_VARIANT ?= $(ECO_SOURCE)_eco
+ECO_MODE    ?= shift
+ECO_SPEF    ?= build/signoff/$(ECO_SOURCE)/parasitics
+ECO_ORFS     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+ECO_RESULTS  = $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_VARIANT)
+
+eco: platform
+	mkdir -p $(ECO_RESULTS)
+	ECO_SOURCE=$(ECO_SOURCE) ECO_MODE=$(ECO_MODE) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF)/FF.spef \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/scan_chains.txt $(ECO_RESULTS)/
+	$(ECO_ORFS) do-6_report do-gds
 
 # CONTINUOUS INTEGRATION
 # Sign-off's quick groups, the flow through placement held to the floorplan targets, and the
@@ -155,6 +199,44 @@ test-scan-sim: place
 		fi; \
 		grep -q "do not shift as listed" $(SCAN_WORK)/$$name.log || { echo "FAIL: $$case did not run"; exit 1; }; \
 		echo "ok: scan_shift_sim refused $$case: $$(grep -m1 'flops wrong' $(SCAN_WORK)/$$name.log)"; \
+	done
+
+# LAYOUT CHECK
+# Clock layers, skew, Vt mix and outline of the final database, timed on its extracted SPEF.
+LAYOUT_WORK     := $(CURDIR)/build/check_layout
+LAYOUT_OPENROAD := openroad -no_init -threads 2 -exit
+LAYOUT_INPUTS    = FLOW_VARS=$(OBJECTS_DIR)/vars.tcl CHECK_SPEF=$(RESULTS_DIR)/6_final.spef
+
+check-layout: finish
+	$(ORFS) vars
+	@mkdir -p $(LAYOUT_WORK)
+	$(LAYOUT_INPUTS) CHECK_DB=$(RESULTS_DIR)/6_final.odb CHECK_SUMMARY=$(LAYOUT_WORK)/summary.txt \
+		$(LAYOUT_OPENROAD) scripts/check_layout.tcl
+
+# Each case names in its file name the check that must refuse it. Where the final database
+# already fails that check, the case must change the check's figure.
+test-check-layout: finish
+	$(ORFS) vars
+	@mkdir -p $(LAYOUT_WORK)
+	@rm -f $(LAYOUT_WORK)/final.summary.txt $(LAYOUT_WORK)/layout_*
+	@$(LAYOUT_INPUTS) CHECK_DB=$(RESULTS_DIR)/6_final.odb CHECK_SUMMARY=$(LAYOUT_WORK)/final.summary.txt \
+		$(LAYOUT_OPENROAD) scripts/check_layout.tcl >$(LAYOUT_WORK)/final.check.log 2>&1; \
+	[ $$(wc -l <$(LAYOUT_WORK)/final.summary.txt) -eq 4 ] || { echo "FAIL: check_layout gave no summary of 6_final.odb"; exit 1; }
+	@for case in tests/cases/layout_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		key=$$(echo $$name | sed -n 's/^layout_\(clock_layers\|clock_skew\|slvt_share\|outline\)_.*/\1/p'); \
+		[ -n "$$key" ] || { echo "FAIL: $$case names no check"; exit 1; }; \
+		LAYOUT_DB=$(RESULTS_DIR)/6_final.odb BAD_DB=$(LAYOUT_WORK)/$$name.odb \
+			$(LAYOUT_OPENROAD) $$case >$(LAYOUT_WORK)/$$name.make.log 2>&1 || { echo "FAIL: $$case did not run"; exit 1; }; \
+		if $(LAYOUT_INPUTS) CHECK_DB=$(LAYOUT_WORK)/$$name.odb CHECK_SUMMARY=$(LAYOUT_WORK)/$$name.summary.txt \
+			$(LAYOUT_OPENROAD) scripts/check_layout.tcl >$(LAYOUT_WORK)/$$name.check.log 2>&1; then \
+			echo "FAIL: check_layout passed $$case"; exit 1; \
+		fi; \
+		grep -q "^$$key fail" $(LAYOUT_WORK)/$$name.summary.txt || { echo "FAIL: check_layout refused $$case, but not on $$key"; exit 1; }; \
+		if grep -qxF "$$(grep "^$$key " $(LAYOUT_WORK)/$$name.summary.txt)" $(LAYOUT_WORK)/final.summary.txt; then \
+			echo "FAIL: $$case leaves $$key as on 6_final.odb"; exit 1; \
+		fi; \
+		echo "ok: check_layout refused $$case: $$(grep -m1 "^FAIL: $$key:" $(LAYOUT_WORK)/$$name.check.log)"; \
 	done
 
 clean-flow:

@@ -369,6 +369,25 @@ The architecture first turned the cell table R90 along the north edge. With the 
 has an access point in any rotation, because the M4 pins lie on a horizontal face and the via enclosure reaches into the
 macro's M4 obstruction (runs/trial_global_route.rst). Unrotated, every pin of all ten macros is reached.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e11ee41, the last change to rtl/ and design.json. The routed runs called for no change to
+it. Later RTL changes need a reason from a report, a review or a failing test.
+
+The frozen outline joins the limits:
+
+=============== ===================================== ============================================
+Item            Outline (um)                          Note
+=============== ===================================== ============================================
+Die             0 0 346.14 174.15                     2:1 within 0.6%
+Core            1.08 1.08 345.06 173.07               637 rows of 6,370 sites, 343.98 x 171.99 um
+=============== ===================================== ============================================
+
+At the 53% starting figure, the placed netlist (about 9,800 um2 of cells with scan and 9,707 um2 of macros) would give
+a 2:1 core of about 271 x 136 um. That core is lower than the unturned cell table (166.6 um), so the frozen outline is
+the smallest 2:1 core that holds it, at about 33% utilization after placement.
+
 Power
 -----
 

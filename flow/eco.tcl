@@ -34,11 +34,11 @@ proc load_mode {sdc free_scan_enable} {
 }
 
 # SNAPSHOT
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-remove_fillers
 global_route -start_incremental
 
 # SCAN CLOCK PORT
@@ -110,8 +110,7 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
