@@ -15,7 +15,15 @@ synth-d6    e572283  synthesis     -        -        -        -          -     1
 trial-place e226107  placement     +161     0        -16      -          -     18,337       trial_place.rst
 trial-scan  40bb16c  placement     +133     0        -        -          -     19,381       trial_scan_place.rst
 trial-grt   6fea443  global route  +16      0        +6.7     0 (1)      -     -            trial_global_route.rst
+pass1       9fa2c87  detailed (2)  +78      0        +3.6     0          13514 20,442       first_pass.rst
+route2      869cdc8  GDS           +87 (3)  0        +1.2 (3) 0          0     20,393       full_pass.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
 not valid and went no further.
+
+(2) Stopped in the second pass of detailed routing; WNS and hold are the global-route figures of the flow, and DRC is
+the router's marker count when it was stopped.
+
+(3) From the sign-off run signoff-full1 on the final database (func mode; shift-mode hold was -208 ps). Area is the
+flow's figure at global route; DRC is the router's marker count, since the sign-off deck did not run in that run.

@@ -1,0 +1,95 @@
+Full pass to GDS (runs route2 and signoff-full1)
+================================================
+
+Run route2 is the first run from RTL to GDS: variant base, flow of commit 869cdc8 (fixed outline, clock muxes beside
+the west pins, long-wire split after placement, layer adjustments at global route), four threads up to global route and
+twelve in detailed route. Run signoff-full1 is ``signoff run signoff/sundog_pcc.toml -j 8`` on its final database, with
+the constraints and configuration of that commit. It was stopped after every check but rtl, mutants, goals, drc,
+routing and record had reported, to free the machine for the ECO; those were not judged on this database (rtl, mutants
+and goals pass in the function runs of CI).
+
+Flow
+----
+
+============================ =============== ==================================================
+Stage                        Time            Result
+============================ =============== ==================================================
+Clock tree and repair        9 min           3,892 hold endpoints, 6,843 hold buffers, setup +83.3 ps, hold +9.8 ps
+Global route                 23 min          overflow 0, setup +53.6 ps, hold +3.9 ps, 149 more hold buffers
+Detailed route               65 min          0 markers after 21 passes, peak 37 GB
+Antenna check                -               0 pin and 0 net violations
+Final report, GDS            8 min           6_final.odb and 6_final.gds
+============================ =============== ==================================================
+
+The flow figures use the flow's envelope derate and its own parasitics. The layer adjustments moved wire off M2 (global
+route demand 264,693 to 178,489) onto M4 and M5, and the first detailed-route pass ended with 14,993 markers in 20.8
+minutes against 18,360 in 33.5 minutes on eight threads in run pass1 (runs/first_pass.rst). The final report stopped
+once on the platform's zero M8 and M9 resistance (PSM-0021); flow/final_report_pre.tcl now gives them the extraction
+rules' values.
+
+Sign-off
+--------
+
+The lines below are the tool's own::
+
+    PASS  design       14 of 14 items passed, 98 s
+    FAIL  equiv        6 of 7 items passed, 294 s
+    OPEN  crossings    2 of 4 items passed, 447 s
+    OPEN  electrical   12 of 13 items passed, 509 s
+    OPEN  slack        36 of 42 items passed, 540 s
+    PASS  bench        15 of 15 items passed, 642 s
+    FAIL  ir           2 of 3 items passed, 1708 s
+    FAIL  gatesim      20 of 21 items passed, 1749 s
+    OPEN  clocks       11 of 13 items passed, 1233 s
+    OPEN  exceptions   2 of 3 items passed, 1232 s
+
+Every FAIL of this run is a pending row under which nothing failed any more (structure, placement, grid, equiv,
+antenna, parasitics, corners, lvs, macros, power, constrained, sdc, ir, gatesim:final): the checks themselves passed,
+and those rows are gone. The real misses are the OPEN items.
+
+Worst slack from the timing reports (ns):
+
+====== ======== ========= =========
+Mode   Corner   Setup     Hold
+====== ======== ========= =========
+func   SS       +0.0870   +0.0060
+func   TT       +0.3966   +0.0147
+func   FF       +0.4507   +0.0012
+shift  SS       +0.3895   -0.2083
+shift  TT       +0.6592   -0.1461
+shift  FF       +0.7844   -0.1363
+====== ======== ========= =========
+
+Static IR drop was 0.74% on VDD and 0.71% on VSS (limit 2%), fed over the 16 M9 pin shapes of each net.
+
+Causes and fixes
+----------------
+
+- Shift hold. Under scan_clk both domains share one clock, and the dsp_clk tree is shorter than the core_clk tree, so
+  paths between the domains (link handshake, FIFO pointers and rows) missed hold by up to 208 ps, and det_ready missed
+  output hold by 55 ps. In func mode those paths are bounded crossings with no hold check. flow/eco.tcl repairs hold in
+  shift mode with the sign-off SPEF; its run (eco1) inserted 1,080 hold buffers and reached +10 ps in the flow's timing,
+  but its detailed route, final report and sign-off were not completed in this session.
+- Crossings. No [[crossing]] entry existed. Entries with reasons now describe the resets (func), the reset bypass in
+  shift mode, the link handshake and Gray pointers (synchroniser) and the FIFO words (qualified); not judged yet.
+- Exceptions. The status bound named both clocks into every status synchroniser, and each FIFO pointer reached both
+  sides' synchronisers, so some false hold paths fell inside one clock. Each bound now names one synchroniser from the
+  other clock, with a reason at each call.
+- Electrical and clocks. scan_clk has no buffer at its port, and the dsp clock mux output crosses the core to its reset
+  synchroniser with 108 ps at TT (limit 60 ps). The ECO adds a port buffer and a BUFx12f after each clock mux.
+
+Project's own checks on route2
+------------------------------
+
+======================== ================================================================ ==========
+Check                    Figure                                                           Result
+======================== ================================================================ ==========
+make scan-sim-final      11,043 flops in 8 chains shifted 1,528 cycles                    pass
+make check-layout        clock layers: 74 segments off (287 trunk, 1,110 leaf nets)       fail
+make check-layout        skew: 84.1 ps on core_clk at the slow corner                     fail
+make check-layout        SLVT: 5.5% of 77,298 cells                                       pass
+make check-layout        outline as frozen, utilization 34.2%                             pass
+======================== ================================================================ ==========
+
+Not run on this database: the DRC deck and the routing check of sign-off (a separate run of those two was started and
+is reported in the runs table if it finished), the four-state simulation (RTL only, passes in CI).

@@ -6,40 +6,40 @@ runs DBSCAN (core points, cluster merge by union-find, border points) and return
 frame summary on a second stream. It is one flat block on ASAP7 with ten fakeram macros, clocked at 800 MHz (core_clk)
 with both streams on a 600 MHz asynchronous dsp_clk, and it is meant to be handed to chip integration as a hard macro.
 
-![Trial placement: macros gray, logic blue, signal pins red](runs/trial_place.png)
+![Routed layout (run route2): macros gray, logic blue, clock and hold buffers green, pins red](runs/full_pass.png)
 
-The picture is the trial placement (run trial-place, commit e226107): the cell table along the north edge, the four
-detection banks and the sort list in a row under its channel, the union table and moment macros at the east edge, and
-the stream pins along the south edge.
+The picture is the routed database of run route2: the cell table unrotated at the west edge with its pins facing east,
+the sort list and the four detection banks along the north edge, the union table and moment macros at the north-east
+corner, and the stream pins along the south edge. The die is 346.14 x 174.15 um, fixed at RTL freeze (doc/plan.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference model, the constraints and the flow through
-placement exist and pass their own checks. The trial global route showed that the rotated cell table's pins cannot be
-reached with the kit's abstract (runs/trial_global_route.rst), so the floorplan must change (cell table unrotated, a
-taller 2:1 outline) before detailed routing. The clock tree plan, scan stitching in the flow, routing, GDS and the full
-sign-off run have not been completed, so most sign-off checks are open (signoff/pending lists them with their figures).
+The design is **not signed off**. The RTL is frozen (commit e11ee41). The flow runs from RTL to GDS (run route2:
+detailed route with 0 markers, 0 antenna violations, GDS written), and the full sign-off run on it (signoff-full1)
+passed every functional, equivalence, placement, grid, IR, power, LVS-trace and func-mode timing check. It left shift
+mode hold between the two domains, the unlisted crossings, one clock-pin slew and two port and exception items open.
+Fixes for all of them are committed (crossing entries, exact bounds, and the timing ECO of flow/eco.tcl), but no run has
+judged them yet. signoff/pending lists every open item with its figure and cause.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
 | Workload frame, clustered scene | at most 40,000 cycles | 26,384 cycles | bench, b479bfe |
 | Worst measured frame (one detection per cell; dense scene 25,393) | at most 40,000 cycles | 27,528 cycles | bench, b479bfe |
-| Bench runs passing | all | 10 of 10 | signoff --only lock,design,bench, 2176a00 |
-| Test command in a fresh clone, bare environment | exit 0 | exit 0 (every step above, placement, checks, early) | bash .ci/run, 4a5245f |
-| Line and branch coverage | 90% | passed | signoff --only coverage, 2176a00 |
+| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff-full1 (bench, gatesim) |
+| Line and branch coverage | 90% | passed | signoff-full1 |
 | Mutants caught, all / control | 85% / 70% | 29 of 30 / 16 of 20 | signoff --only mutants, 2176a00 |
-| Gate-level bench on the synthesized netlist, three random starts and all ones | all runs pass | passed (10 of 11 items; the final netlist does not exist yet) | full signoff run, 2176a00 |
-| Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,190 | full signoff run, 2176a00 |
-| Four-state simulation: control outputs known after reset | no X | passed | make fourstate, e11ee41 |
-| Setup, core_clk at SS with aged derate, placed | within 5% (-62 ps) | +161 ps (ideal clocks) | trial-place, e226107 |
-| Same, with scan flops stitched | within 5% (-62 ps) | +133 ps (ideal clocks), 57% utilization | trial-scan, 40bb16c |
-| Scan shift through all eight chains | every chain | passed (7 x 1,496 + 571 flops) | make scan-sim, trial-scan |
-| Utilization | 53% starting figure | 54% placed | trial-place, e226107 |
-| Synthesized cells at DISTANCE_UNITS 6 | about 50,000 planned | 66,200 | trial-place, e226107 |
-| Overflow at the trial global route | 0 | 0, with pin access skipped | trial-grt, 6fea443 |
-| Clock trunks on M5-M7, leaves on M2-M4 (global route guides) | no net off its layers | 0 of 894 clock nets off | trial-grt, 6fea443 |
-| Cell table pin access | every pin | 0 of 92 (rotated R90) | trial-grt, 6fea443 |
-| Hold, skew, slew, IR drop, DRC, LVS | see doc/plan.rst | not measured yet | |
+| Equivalence, RTL against the final netlist | equivalent | passed (scan_en and test_mode held 0) | signoff-full1 |
+| Setup, func, SS with aged derate and 5% OCV | at least 0 | +87 ps | signoff-full1 |
+| Hold, func, every corner | at least 0 | +1.2 ps (FF) | signoff-full1 |
+| Hold, shift mode | at least 0 | -208 ps (SS), 132 endpoints, open | signoff-full1 |
+| Static IR drop | at most 2% | 0.74% VDD, 0.71% VSS | signoff-full1 |
+| Scan shift through all eight chains, final netlist | every chain | passed, 11,043 flops | make scan-sim-final, route2 |
+| Clock skew per domain (register arrival spread) | 80 ps | 84.1 ps core_clk at SS, open | make check-layout, route2 |
+| Clock trunks on M5-M7, leaves on M2-M4 (routed) | no segment off | 74 segments off, open | make check-layout, route2 |
+| SLVT share of cells | at most 25% | 5.5% | make check-layout, route2 |
+| Utilization | 53% starting figure | 34.2% in the fixed 2:1 outline | make check-layout, route2 |
+| Detailed route markers, antenna violations | 0 | 0, 0 | route2 |
+| Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,190 | signoff-full1 (size) |
 
 ## Layout of the repository
 
@@ -54,7 +54,7 @@ sign-off run have not been completed, so most sign-off checks are open (signoff/
 | constraints/ | SDC for the func and shift modes and the derate file |
 | tech/ | the technology set-up script that writes the run-time platform copy |
 | flow/ | the OpenROAD-flow-scripts configuration and the project's Tcl hooks |
-| scripts/ | the floorplan check and the layout picture |
+| scripts/ | the floorplan and layout checks, the scan shift simulation and the layout picture |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | runs/ | the runs table and a record of each run that decided something |
 
@@ -76,16 +76,25 @@ flow through placement (which stops on an unconstrained endpoint, an unclocked r
 misplaced macro), the floorplan check, the scan shift simulation, the tests of the project's own scripts, and
 `signoff run --early` on the placed database.
 
-Other targets: `make place` (synthesis to detailed placement, with the scan swap and stitch), `make check-floorplan`,
-`make scan-sim` (shift through all eight chains), `make fourstate`, `make tests` (each of the project's own checks on
-its bad inputs). The figures in the table above were made by the runs named there; runs/ has their records.
+Other targets: `make place`, `make cts`, `make grt`, `make route`, `make finish` (the flow stages, each restarting from
+the first stale one), `make check-floorplan`, `make scan-sim` and `make scan-sim-final` (shift through all eight chains
+on the placed and the final database), `make fourstate`, `make check-layout` (clock layers, skew, SLVT share and outline
+of the final database), `make tests` and `make test-check-layout` (each of the project's own checks on its bad inputs),
+`make eco` (flow/eco.tcl on a routed variant, one mode a round) and `make signoff`, which rebuilds every stage that is
+missing or stale and then runs the full `signoff run` and the project's own scripts on the final database. The figures in
+the table above were made by the runs named there; runs/ has their records.
 
 ## Known weaknesses
 
 - Five mutants survive the bench (clock mux polarity, an idle chip enable of a detection bank, a settle counter in the
   stream link, the union-find's per-lane preload constant and the Doppler origin's write enable). Each changes no word
   at the ports under the specification; the reasons are in the mutant record of the commit that added the last cases.
-- The scan chains are stitched in the flow and shifted in simulation on a placed database (variant scan2, before the
-  last flow commit), but shift-mode timing and hold repair on shift paths have not been run.
-- The clock tree, routing and all layout, timing and deck checks of sign-off have not been run to completion.
-- The rotated cell table cannot be routed (0 of 92 pins reachable); the floorplan of the plan holds it rotated.
+- Shift-mode hold between the domains, the crossing entries, the scan_clk port buffer and the dsp clock mux slew are
+  fixed only in constraints and in the ECO script; the ECO run and a sign-off run of its result were not completed.
+- The flow times both corners in one session with the worse derate of the two, so hold repair is pessimistic at the fast
+  corner and adds about 7,000 buffers, most of them on fakeram inputs.
+- The clock skew target (80 ps) is missed by 4 ps on core_clk at the slow corner, and 74 routed clock segments leave
+  their layer range.
+- The stage rebuild follows file dates, as ORFS does, not content.
+- The layout checks of sign-off on the routed database judge macros by their abstracts; fakeram timing and power are
+  estimates from typical-only views.
