@@ -91,5 +91,13 @@ make check-layout        SLVT: 5.5% of 77,298 cells                             
 make check-layout        outline as frozen, utilization 34.2%                             pass
 ======================== ================================================================ ==========
 
+make test-check-layout refused all five bad copies of the route2 database (leaf wire added on M5 and trunk wire on
+M3: 75 segments off instead of 74; one leaf driven by a slow buffer: skew 144.2 ps; die moved by 2 um; 30% SLVT).
+Because the good database already fails the clock-layer and skew checks, those two cases show that the figure moves,
+not that a pass turns into a fail. A trunk wire below M5 counts as pin access if it lies within 1 um of a pin of its
+net; 99% of the 6,667 such wires do, and the other 69 reach up to 37 um. Two nets drive both tree buffers and a scan
+flop and are failed as neither trunk nor leaf. The latest core_clk arrival at the slow corner is the clock pin of
+u_det_bank0.u_macro (542.2 ps against 458.2 ps earliest); dsp_clk spreads 41.5 ps.
+
 Not run on this database: the DRC deck and the routing check of sign-off (a separate run of those two was started and
 is reported in the runs table if it finished), the four-state simulation (RTL only, passes in CI).

@@ -28,8 +28,8 @@ set corners {slow fast}
 # A trunk wire below the trunk layers counts as pin access when it lies wholly within this
 # distance of a pin of its own net. The router drops from M5 to an M1 pin through M2 to M4 and
 # often jogs on them to clear neighbouring pins. In the first routed run of variant base, 97% of
-# the trunk shapes below M5 lay within 0.5 um of a pin and 99% within 1 um; the rest were runs
-# between pins, up to 37 um away.
+# the trunk shapes below M5 lay within 0.5 um of a pin and 99% within 1 um, and the other 69
+# lay up to 37 um from any pin.
 set access_reach 1.0
 
 # CLOCK TREE
@@ -221,8 +221,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
                 error "active clock edge of $master unknown"
             }
             set source_edge [expr {$inverted ? [dict get {rise fall fall rise} $edge] : $edge}]
-            set name "[$inst getName]/[[$iterm getMTerm] getName]"
-            set pin [sta::find_pin $name]
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
             set name [get_full_name $pin]
             set arrival [sta::pin_property $pin arrival_max_$edge]
             if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -356,7 +355,7 @@ proc pin_boxes {net} {
     return $boxes
 }
 
-# Distance from a shape to the nearest pin box of the net, over the shape's farthest corner.
+# How far a shape reaches out of the nearest pin box of its net.
 proc pin_distance {shape boxes} {
     lassign $shape layer x0 y0 x1 y1
     set best ""

@@ -93,8 +93,9 @@ the table above were made by the runs named there; runs/ has their records.
   fixed only in constraints and in the ECO script; the ECO run and a sign-off run of its result were not completed.
 - The flow times both corners in one session with the worse derate of the two, so hold repair is pessimistic at the fast
   corner and adds about 7,000 buffers, most of them on fakeram inputs.
-- The clock skew target (80 ps) is missed by 4 ps on core_clk at the slow corner, and 74 routed clock segments leave
-  their layer range.
+- The clock skew target (80 ps) is missed by 4 ps on core_clk at the slow corner (the latest register is a bank
+  macro's clock pin), and 74 routed clock segments leave their layer range, 69 of them trunk wires below M5. Since
+  route2 already fails both, their bad-input cases show only that the figure moves.
 - The stage rebuild follows file dates, as ORFS does, not content.
 - The layout checks of sign-off on the routed database judge macros by their abstracts; fakeram timing and power are
   estimates from typical-only views.
