@@ -21,7 +21,9 @@ Antenna check                -               0 pin and 0 net violations
 Final report, GDS            8 min           6_final.odb and 6_final.gds
 ============================ =============== ==================================================
 
-The flow figures use the flow's envelope derate and its own parasitics. The layer adjustments moved wire off M2 (global
+Pin access found an access point for every connected pin, those of all ten macros included (the router stops with
+DRT-0073 on a pin without one), so review finding R9 is closed by the unrotated cell table. The flow figures use the
+flow's envelope derate and its own parasitics. The layer adjustments moved wire off M2 (global
 route demand 264,693 to 178,489) onto M4 and M5, and the first detailed-route pass ended with 14,993 markers in 20.8
 minutes against 18,360 in 33.5 minutes on eight threads in run pass1 (runs/first_pass.rst). The final report stopped
 once on the platform's zero M8 and M9 resistance (PSM-0021); flow/final_report_pre.tcl now gives them the extraction
@@ -68,8 +70,11 @@ Causes and fixes
 - Shift hold. Under scan_clk both domains share one clock, and the dsp_clk tree is shorter than the core_clk tree, so
   paths between the domains (link handshake, FIFO pointers and rows) missed hold by up to 208 ps, and det_ready missed
   output hold by 55 ps. In func mode those paths are bounded crossings with no hold check. flow/eco.tcl repairs hold in
-  shift mode with the sign-off SPEF; its run (eco1) inserted 1,080 hold buffers and reached +10 ps in the flow's timing,
-  but its detailed route, final report and sign-off were not completed in this session.
+  shift mode with the sign-off SPEF. Its run eco1 inserted 1,080 hold buffers (worst shift hold +10 ps in the flow's
+  timing) and sent 3,638 nets to be routed again, but detailed_route then laid out every net anew from the guides
+  (11 minutes of pin access, then a full first pass), grew to 35 GB beside a CI run and a deck run, and was killed by
+  the kernel for lack of memory. No result of the ECO exists. It needs the machine to itself, or a route of the
+  touched nets alone.
 - Crossings. No [[crossing]] entry existed. Entries with reasons now describe the resets (func), the reset bypass in
   shift mode, the link handshake and Gray pointers (synchroniser) and the FIFO words (qualified); not judged yet.
 - Exceptions. The status bound named both clocks into every status synchroniser, and each FIFO pointer reached both
@@ -77,6 +82,17 @@ Causes and fixes
   other clock, with a reason at each call.
 - Electrical and clocks. scan_clk has no buffer at its port, and the dsp clock mux output crosses the core to its reset
   synchroniser with 108 ps at TT (limit 60 ps). The ECO adds a port buffer and a BUFx12f after each clock mux.
+
+A separate run of rtl and goals on route2 (signoff-rest1) failed rtl: 587 flops of the final netlist carry no RTL
+name (for example ``_119102_``, from arrays such as u_queue.storage), so 2,627 RTL registers stay unmatched, and 31
+registers of u_union.current and 35 union-table macro inputs that they feed differ or stay undecided::
+
+    fail registers: 2658 of 10938 registers' next states differ from the RTL: u_union.current[1][0], ...
+    fail macros: 35 of 728 macro inputs differ from the RTL: u_union_table.u_macro/addr_in[7], ...
+
+equiv, which compares the final netlist with the synthesized one, passes, and every bench run passes on the final
+netlist, but neither is a proof against the RTL. Synthesis must keep the flops' names (rename before dfflibmap) for
+this check to close; that needs a new synthesis and layout. goals failed in that run only because bench was not in it.
 
 Project's own checks on route2
 ------------------------------

@@ -18,6 +18,8 @@ The design is **not signed off**. The RTL is frozen (commit e11ee41). The flow r
 detailed route with 0 markers, 0 antenna violations, GDS written), and the full sign-off run on it (signoff-full1)
 passed every functional, equivalence, placement, grid, IR, power, LVS-trace and func-mode timing check. It left shift
 mode hold between the two domains, the unlisted crossings, one clock-pin slew and two port and exception items open.
+A separate run of the rtl check failed, because 587 flops lost their RTL names in synthesis, so the final netlist is
+proved against the synthesized netlist but not yet against the RTL.
 Fixes for all of them are committed (crossing entries, exact bounds, and the timing ECO of flow/eco.tcl), but no run has
 judged them yet. signoff/pending lists every open item with its figure and cause.
 
@@ -28,7 +30,8 @@ judged them yet. signoff/pending lists every open item with its figure and cause
 | Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff-full1 (bench, gatesim) |
 | Line and branch coverage | 90% | passed | signoff-full1 |
 | Mutants caught, all / control | 85% / 70% | 29 of 30 / 16 of 20 | signoff --only mutants, 2176a00 |
-| Equivalence, RTL against the final netlist | equivalent | passed (scan_en and test_mode held 0) | signoff-full1 |
+| Equivalence, synthesized against final netlist | equivalent | passed (scan_en and test_mode held 0) | signoff-full1 |
+| Final netlist against the RTL, register by register | equivalent | fails: 2,627 RTL registers unmatched (unnamed flops) | signoff-rest1 |
 | Setup, func, SS with aged derate and 5% OCV | at least 0 | +87 ps | signoff-full1 |
 | Hold, func, every corner | at least 0 | +1.2 ps (FF) | signoff-full1 |
 | Hold, shift mode | at least 0 | -208 ps (SS), 132 endpoints, open | signoff-full1 |
@@ -90,12 +93,15 @@ the table above were made by the runs named there; runs/ has their records.
   stream link, the union-find's per-lane preload constant and the Doppler origin's write enable). Each changes no word
   at the ports under the specification; the reasons are in the mutant record of the commit that added the last cases.
 - Shift-mode hold between the domains, the crossing entries, the scan_clk port buffer and the dsp clock mux slew are
-  fixed only in constraints and in the ECO script; the ECO run and a sign-off run of its result were not completed.
+  fixed only in constraints and in the ECO script. The one ECO run (eco1) repaired shift hold but was killed for lack
+  of memory in its detailed route, which routed the whole block again; no sign-off run has judged the fixes.
 - The flow times both corners in one session with the worse derate of the two, so hold repair is pessimistic at the fast
   corner and adds about 7,000 buffers, most of them on fakeram inputs.
 - The clock skew target (80 ps) is missed by 4 ps on core_clk at the slow corner (the latest register is a bank
   macro's clock pin), and 74 routed clock segments leave their layer range, 69 of them trunk wires below M5. Since
   route2 already fails both, their bad-input cases show only that the figure moves.
+- Synthesis does not keep flop names for arrays (587 flops such as _119102_), so sign-off's rtl check cannot match
+  them; the fix (rename before dfflibmap) needs a new synthesis and layout.
 - The stage rebuild follows file dates, as ORFS does, not content.
 - The layout checks of sign-off on the routed database judge macros by their abstracts; fakeram timing and power are
   estimates from typical-only views.
