@@ -35,6 +35,8 @@ set max_utilization 53.0
 set target_aspect 2.0
 set pin_channel 15.0
 set flush_tolerance 0.1
+set sliver_allowed {{u_cell_table.u_macro south}}
+set sliver_min 4.0
 set signal_top_layer M7
 set max_slvt_pct 25.0
 set clock_trunk_layers {M5 M7}
@@ -236,9 +238,16 @@ foreach {name master orientation side} $macro_plan {
             fail "[$other getName] stands in the $pin_channel um channel in front of $name"
         }
     }
-    # A macro side near a core edge must sit on it, leaving no sliver of rows.
+    # A macro side near a core edge must sit on it, leaving no sliver of rows. The strip under
+    # the cell table is meant: it holds the clock pins' muxes.
     foreach {gap edge} [list [expr {$x0 - [$core xMin]}] west [expr {[$core xMax] - $x1}] east \
                              [expr {$y0 - [$core yMin]}] south [expr {[$core yMax] - $y1}] north] {
+        if {[list $name $edge] in $sliver_allowed} {
+            if {$gap < [ord::microns_to_dbu $sliver_min]} {
+                fail [format "the strip under %s is %.3f um, below %.1f um" $name [um $gap] $sliver_min]
+            }
+            continue
+        }
         if {$gap > $tolerance && $gap < $channel} {
             fail [format "%s stands %.3f um off the %s core edge" $name [um $gap] $edge]
         }
