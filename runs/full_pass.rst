@@ -115,5 +115,20 @@ net; 99% of the 6,667 such wires do, and the other 69 reach up to 37 um. Two net
 flop and are failed as neither trunk nor leaf. The latest core_clk arrival at the slow corner is the clock pin of
 u_det_bank0.u_macro (542.2 ps against 458.2 ps earliest); dsp_clk spreads 41.5 ps.
 
-Not run on this database: the DRC deck and the routing check of sign-off (a separate run of those two was started and
-is reported in the runs table if it finished), the four-state simulation (RTL only, passes in CI).
+Later runs on the same database
+-------------------------------
+
+- signoff-decks1 (``--only drc,routing``): the routing check passed (no router marker, open, short or wire outside the
+  die; its only failing item was a stale pending row). The DRC deck had been running for over 80 minutes when these
+  records were written, and its result is not in them.
+- signoff-sdc1 (``--only crossings,exceptions,sdc,constrained``, with the crossing entries and the new bounds):
+  crossings passed 10 of 11 items. The Gray pointer synchronisers are cleared by each side's flush, which the entry
+  did not name under gated_by::
+
+      fail synchroniser/u_det_fifo.write_gray: u_clu_fifo.read_gray[0] to u_clu_fifo.u_read_gray_sync.sync_stage1[0]:
+      logic between stage 1 ... and u_clu_fifo.u_read_gray_sync.q[0] takes u_link_core.core_flush (a clear or an
+      enable goes under gated_by)
+
+  The entry now names both flushes (u_link_core.core_flush, u_link_dsp.state[0]); not judged again.
+
+The four-state simulation runs on the RTL only and passes in CI.

@@ -117,7 +117,8 @@ reason = "single-bit levels of the link handshake, each held until the other sid
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_det_fifo.write_gray", "u_det_fifo.read_gray", "u_clu_fifo.write_gray", "u_clu_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing at a time"
+gated_by = ["u_link_core.core_flush", "u_link_dsp.state[0]"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time; each side's flush clears its synchronisers"
 
 [[crossing]]
 scheme = "qualified"
