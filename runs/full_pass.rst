@@ -129,6 +129,8 @@ Later runs on the same database
       logic between stage 1 ... and u_clu_fifo.u_read_gray_sync.q[0] takes u_link_core.core_flush (a clear or an
       enable goes under gated_by)
 
-  The entry now names both flushes (u_link_core.core_flush, u_link_dsp.state[0]); not judged again.
+  The entry now names both flushes (u_link_core.core_flush, u_link_dsp.state[0]); not judged again. In the same run
+  exceptions, sdc and constrained passed with the new crossing bounds (their only failing item was the stale
+  exceptions pending row, now removed).
 
 The four-state simulation runs on the RTL only and passes in CI.

@@ -18,6 +18,8 @@ The design is **not signed off**. The RTL is frozen (commit e11ee41). The flow r
 detailed route with 0 markers, 0 antenna violations, GDS written), and the full sign-off run on it (signoff-full1)
 passed every functional, equivalence, placement, grid, IR, power, LVS-trace and func-mode timing check. It left shift
 mode hold between the two domains, the unlisted crossings, one clock-pin slew and two port and exception items open.
+A later run on the same database with the new constraints passed exceptions, sdc and constrained and 10 of 11
+crossing items.
 A separate run of the rtl check failed, because 587 flops lost their RTL names in synthesis, so the final netlist is
 proved against the synthesized netlist but not yet against the RTL.
 Fixes for all of them are committed (crossing entries, exact bounds, and the timing ECO of flow/eco.tcl), but no run has
