@@ -45,7 +45,7 @@ judged them yet. signoff/pending lists every open item with its figure and cause
 | Utilization | 53% starting figure | 34.2% in the fixed 2:1 outline | make check-layout, route2 |
 | Detailed route markers, antenna violations | 0 | 0, 0 | route2 |
 | Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,190 | signoff-full1 (size) |
-| Test command in a fresh clone, bare environment | exit 0 | stopped at check-floorplan (fixed in 29b36c6); the rest of make ci then passed in that clone at 29b36c6 | bash .ci/run, a8e46fe |
+| Test command in a fresh clone, bare environment | exit 0 | exit 0 (function checks, four-state, placement, floorplan check, scan shift, every own check on its bad inputs, early sign-off) | bash .ci/run, 29b36c6 |
 
 ## Layout of the repository
 
