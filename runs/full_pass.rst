@@ -129,7 +129,8 @@ Later runs on the same database
       logic between stage 1 ... and u_clu_fifo.u_read_gray_sync.q[0] takes u_link_core.core_flush (a clear or an
       enable goes under gated_by)
 
-  The entry now names both flushes (u_link_core.core_flush, u_link_dsp.state[0]); not judged again. In the same run
+  The entry now names both flushes (u_link_core.core_flush, u_link_dsp.state[0]), and a further run on route2
+  (signoff-cdc2, ``--only crossings``) passed every crossing item. In signoff-sdc1
   exceptions, sdc and constrained passed with the new crossing bounds (their only failing item was the stale
   exceptions pending row, now removed).
 

@@ -17,9 +17,9 @@ corner, and the stream pins along the south edge. The die is 346.14 x 174.15 um,
 The design is **not signed off**. The RTL is frozen (commit e11ee41). The flow runs from RTL to GDS (run route2:
 detailed route with 0 markers, 0 antenna violations, GDS written), and the full sign-off run on it (signoff-full1)
 passed every functional, equivalence, placement, grid, IR, power, LVS-trace and func-mode timing check. It left shift
-mode hold between the two domains, the unlisted crossings, one clock-pin slew and two port and exception items open.
-A later run on the same database with the new constraints passed exceptions, sdc and constrained and 10 of 11
-crossing items.
+mode hold between the two domains, the unlisted crossings, one clock-pin slew and a port and an exception item open.
+Later runs on the same database with the new constraints and crossing entries passed exceptions, sdc, constrained and
+crossings.
 A separate run of the rtl check failed, because 587 flops lost their RTL names in synthesis, so the final netlist is
 proved against the synthesized netlist but not yet against the RTL.
 Fixes for all of them are committed (crossing entries, exact bounds, and the timing ECO of flow/eco.tcl), but no run has
