@@ -119,8 +119,16 @@ Later runs on the same database
 -------------------------------
 
 - signoff-decks1 (``--only drc,routing``): the routing check passed (no router marker, open, short or wire outside the
-  die; its only failing item was a stale pending row). The DRC deck had been running for over 80 minutes when these
-  records were written, and its result is not in them.
+  die; its only failing item was a stale pending row). The DRC deck ran for 114 minutes on 126 of the die's 630
+  windows and found two rules broken, both on the supply grid::
+
+      fail rule/M6.W.2: 230 of 'Max. vertical width of M6 : 640nm' at (260.58, 133.38) ... stock blocks have none
+      fail rule/V7.M7.EN.1: 24 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+
+  The markers stand on the 5.4 um pitch of the M5 straps where they cross the M8 straps: flow/pdn.tcl joins M5 to M8
+  directly, so pdngen stacks vias through M6 and M7 with the 1.6 um footprint of the M8 strap, which leaves M6 shapes
+  1.6 um tall. The fix is M7 straps and connections layer by layer (M5 to M6, M6 to M7, M7 to M8), which changes the
+  floorplan stage and needs a new route.
 - signoff-sdc1 (``--only crossings,exceptions,sdc,constrained``, with the crossing entries and the new bounds):
   crossings passed 10 of 11 items. The Gray pointer synchronisers are cleared by each side's flush, which the entry
   did not name under gated_by::

@@ -44,6 +44,7 @@ judged them yet. signoff/pending lists every open item with its figure and cause
 | SLVT share of cells | at most 25% | 5.5% | make check-layout, route2 |
 | Utilization | 53% starting figure | 34.2% in the fixed 2:1 outline | make check-layout, route2 |
 | Detailed route markers, antenna violations | 0 | 0, 0 | route2 |
+| DRC deck (no class beyond a stock block's) | none | 230 M6.W.2 and 24 V7.M7.EN.1 on the supply grid, open | signoff-decks1 |
 | Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,190 | signoff-full1 (size) |
 | Test command in a fresh clone, bare environment | exit 0 | exit 0 (function checks, four-state, placement, floorplan check, scan shift, every own check on its bad inputs, early sign-off) | bash .ci/run, 29b36c6 |
 
@@ -103,6 +104,8 @@ the table above were made by the runs named there; runs/ has their records.
 - The clock skew target (80 ps) is missed by 4 ps on core_clk at the slow corner (the latest register is a bank
   macro's clock pin), and 74 routed clock segments leave their layer range, 69 of them trunk wires below M5. Since
   route2 already fails both, their bad-input cases show only that the figure moves.
+- The supply grid joins M5 to M8 by stacked vias, which breaks M6's maximum width and V7 enclosure (DRC deck); the
+  grid needs M7 straps and a new route.
 - Synthesis does not keep flop names for arrays (587 flops such as _119102_), so sign-off's rtl check cannot match
   them; the fix (rename before dfflibmap) needs a new synthesis and layout.
 - The stage rebuild follows file dates, as ORFS does, not content.
