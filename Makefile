@@ -26,53 +26,65 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: all ci platform synth floorplan place cts grt route finish signoff signoff-run scan-sim-final eco eco-supply check-floorplan tests test-platform test-check-floorplan \
+.PHONY: all ci release platform synth floorplan place cts grt route finish signoff signoff-run scan-sim-final eco eco-supply check-floorplan tests test-platform test-check-floorplan \
 	floorplan-image clean-flow check-cases test-model function early test-guards fourstate test-fourstate scan-sim test-scan-sim \
 	check-layout test-check-layout
 
 all: place check-floorplan
 
 # PLATFORM
-platform: $(PLATFORM_DIR).stamp
+# Stages are judged by the content of their inputs, not by file dates, which a new checkout renews.
+STAMPS = python3 scripts/stage_stamps.py --flow-home $(FLOW_HOME) --platform $(PLATFORM_DIR) --results $(RESULTS_DIR) \
+	--setting 'DONT_USE_CELLS=$(DONT_USE_CELLS)' --setting 'DISTANCE_UNITS=$(DISTANCE_UNITS)'
 
-$(PLATFORM_DIR).stamp: tech/make_platform.tcl tech/asap7_tightening.tcl constraints/derate.tcl
-	tclsh tech/make_platform.tcl $(PLATFORM_DIR)
-	touch $@
+platform:
+	@$(STAMPS) current platform || { tclsh tech/make_platform.tcl $(PLATFORM_DIR) && $(STAMPS) record platform; }
 
 # FLOW STAGES
-# ORFS keeps each stage's database under build/flow and restarts from the first stale one.
+# ORFS keeps each stage's database under build/flow and restarts from the first stale one. Before
+# it runs, sync touches the results of the stages whose inputs are unchanged, in stage order, and
+# deletes them from the first changed stage on, so ORFS's dates agree with the contents.
 synth: platform
-	$(ORFS) synth
+	@$(STAMPS) sync
+	@$(STAMPS) current synth || { $(ORFS) synth && $(STAMPS) record synth; }
 
 floorplan: platform
-	$(ORFS) floorplan
+	@$(STAMPS) sync
+	@$(STAMPS) current floorplan || { $(ORFS) floorplan && $(STAMPS) record floorplan; }
 
 place: platform
-	$(ORFS) place
+	@$(STAMPS) sync
+	@$(STAMPS) current place || { $(ORFS) place && $(STAMPS) record place; }
 
 # After the tree, flow/shift_hold.tcl times the database in shift mode, balances the dsp domain
 # to the core domain under scan_clk and repairs shift hold; it writes 4_cts.odb, which global
-# routing reads, and flow/eco_supply.tcl then ties the supply pins of the balance chain. The stamp records that 4_cts.odb holds that step's result.
-SHIFT_HOLD_STAMP := $(RESULTS_DIR)/4_2_shift_hold.stamp
-
+# routing reads, and flow/eco_supply.tcl then ties the supply pins of the balance chain. The step
+# has its own stamp (shift_hold), so a change to its inputs reruns it on the kept 4_1_cts.odb.
 cts: platform
-	$(ORFS) cts
-	@if [ ! $(SHIFT_HOLD_STAMP) -nt $(RESULTS_DIR)/4_1_cts.odb ] || [ flow/shift_hold.tcl -nt $(SHIFT_HOLD_STAMP) ] \
-		|| [ constraints/shift.sdc -nt $(SHIFT_HOLD_STAMP) ] || [ flow/eco_supply.tcl -nt $(SHIFT_HOLD_STAMP) ]; then \
-		echo "shift-mode step on $(RESULTS_DIR)/4_1_cts.odb"; \
+	@$(STAMPS) sync
+	@$(STAMPS) current cts || { $(ORFS) cts && $(STAMPS) record cts; }
+	@$(STAMPS) current shift_hold || { \
+		echo "shift-mode step on $(RESULTS_DIR)/4_1_cts.odb" && \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
 		ECO_SOURCE_DB=$(RESULTS_DIR)/4_cts.odb ECO_TARGET_DB=$(RESULTS_DIR)/4_cts.odb $(OPENROAD) flow/eco_supply.tcl && \
-		touch $(SHIFT_HOLD_STAMP); \
-	fi
+		$(STAMPS) record shift_hold; }
 
 grt: cts
-	$(ORFS) $(RESULTS_DIR)/5_1_grt.odb
+	@$(STAMPS) sync
+	@$(STAMPS) current grt || { $(ORFS) $(RESULTS_DIR)/5_1_grt.odb && $(STAMPS) record grt; }
 
 route: grt
-	$(ORFS) route
+	@$(STAMPS) sync
+	@$(STAMPS) current route || { $(ORFS) route && $(STAMPS) record route; }
 
 finish: route
-	$(ORFS) finish
+	@$(STAMPS) sync
+	@$(STAMPS) current finish || { $(ORFS) finish && $(STAMPS) record finish; }
+
+# Unchanged, changed, renewed and missing inputs in a copy of the project's input folders.
+.PHONY: test-stage-stamps
+test-stage-stamps:
+	python3 tests/test_stage_stamps.py
 
 # FLOORPLAN CHECK
 check-floorplan: place
@@ -95,8 +107,10 @@ floorplan-image: place
 # Each part runs even when an earlier one fails (make -k), and the target fails if any did.
 signoff: signoff-run scan-sim-final fourstate check-layout
 
+SIGNOFF_FLAGS ?=
+
 signoff-run: finish
-	signoff run signoff/sundog_pcc.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/$(FLOW_VARIANT)
+	signoff run signoff/sundog_pcc.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(FLOW_VARIANT)
 
 scan-sim-final: finish
 	$(PYTHON_EXE) scripts/scan_shift_sim.py --chains $(SCAN_CHAINS) --database $(RESULTS_DIR)/6_final.odb \
@@ -104,22 +118,38 @@ scan-sim-final: finish
 
 # TIMING ECO
 # flow/eco.tcl repairs the routed database of ECO_SOURCE with the sign-off parasitics of its
-# last full run, into the variant ECO_VARIANT, whose final report and GDS follow. Sign-off
-# then judges it with FLOW_VARIANT=$(ECO_VARIANT).
+# last full run, in the modes ECO_MODES, into the variant ECO_VARIANT, whose final report and
+# GDS follow. Sign-off then judges it with FLOW_VARIANT=$(ECO_VARIANT).
 ECO_SOURCE  ?= base
 ECO_VARIANT ?= $(ECO_SOURCE)_eco
-ECO_MODE    ?= shift
+ECO_MODES   ?= shift func
 ECO_SPEF    ?= build/signoff/$(ECO_SOURCE)/parasitics
 ECO_ORFS     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 ECO_RESULTS  = $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_VARIANT)
 
 eco: platform
 	mkdir -p $(ECO_RESULTS)
-	ECO_SOURCE=$(ECO_SOURCE) ECO_MODE=$(ECO_MODE) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF)/FF.spef \
+	ECO_SOURCE=$(ECO_SOURCE) ECO_MODES='$(ECO_MODES)' ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF)/FF.spef \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/scan_chains.txt $(ECO_RESULTS)/
+	for file in 1_2_yosys.v scan_chains.txt; do \
+		cp $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/$$file $(ECO_RESULTS)/; \
+	done
 	$(ECO_ORFS) do-6_report do-gds
+
+# RELEASE
+# Every result from committed files, in an empty build folder: the flow to GDS in the variant
+# RELEASE_VARIANT and its full sign-off run, whose parasitics the timing ECO reads; the ECO into
+# $(RELEASE_VARIANT)_eco; then the full sign-off run, recorded (--record), and the project's own
+# scripts on the ECO's database. The first sign-off run is expected to fail on the misses that
+# the ECO repairs, so its verdict does not stop the target; its parasitics must exist.
+RELEASE_VARIANT ?= release
+
+release: platform
+	-$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)
+	test -s build/signoff/$(RELEASE_VARIANT)/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)/parasitics/FF.spef
+	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT)_eco
+	$(MAKE) --no-print-directory -k -o finish signoff FLOW_VARIANT=$(RELEASE_VARIANT)_eco SIGNOFF_FLAGS=--record
 
 # SUPPLY ECO
 # flow/eco_supply.tcl ties loose supply pins of ECO_SOURCE's final database, with no change to
@@ -157,7 +187,7 @@ early: place
 
 # TESTS OF THE PROJECT'S OWN SCRIPTS
 # Each bad input must make its script fail.
-tests: test-platform test-check-floorplan test-guards test-fourstate test-scan-sim
+tests: test-platform test-check-floorplan test-guards test-fourstate test-scan-sim test-stage-stamps
 
 test-platform:
 	@for case in tests/cases/platform_*.tcl; do \
@@ -226,7 +256,7 @@ test-scan-sim: place
 
 # LAYOUT CHECK
 # Clock layers, skew, Vt mix and outline of the final database, timed on its extracted SPEF.
-LAYOUT_WORK     := $(CURDIR)/build/check_layout
+LAYOUT_WORK     := $(CURDIR)/build/check_layout/$(FLOW_VARIANT)
 LAYOUT_OPENROAD := openroad -no_init -threads 2 -exit
 LAYOUT_INPUTS    = FLOW_VARS=$(OBJECTS_DIR)/vars.tcl CHECK_SPEF=$(RESULTS_DIR)/6_final.spef
 

@@ -1,8 +1,25 @@
-# Timing ECO on the routed and filled database of ECO_SOURCE (a flow variant), timed with the
-# sign-off parasitics of each corner. New and moved cells get new wires, and the rest of the
-# routing stays. Writes 6_1_fill.odb and .sdc of this variant, for do-6_report and do-gds.
+# Timing ECO on the routed database of ECO_SOURCE (a flow variant, its 6_final.odb), timed with
+# the sign-off parasitics of each corner. Writes 6_1_fill.odb and .sdc of this variant, for
+# do-6_report and do-gds.
+#
+# Rounds, one mode each (ECO_MODES, in order): the mode's SDC is read into a cleared timer with
+# the sign-off parasitics of both corners, then
+#   shift: repair_design, repair_timing -hold (scan_en held as the shift SDC holds it);
+#   func:  repair_design, repair_timing -hold with scan_en free, repair_timing -setup.
+# The shift round goes first, since its 10 ns period gives the hold repair no setup bound, and
+# the func round then repairs setup at 800 MHz. Nets that an earlier round changed keep the
+# parasitics that the sign-off SPEF gives their names, or none where the SPEF has none.
+#
+# Placement: only new and resized cells move. Every other cell is LOCKED around
+# detailed_placement and gets its status back after it.
+#
+# Routing: the wires of every net on a new, resized or moved cell, and on the cells that abut
+# them in their row (whose pin access the new neighbour can change), are destroyed; global
+# routing is incremental, and the router lays them anew. Where the router still stops on a pin
+# without an access point (DRT-1231), the wires of that pin's net are destroyed too and the
+# router runs again, up to ECO_ROUTE_TRIES times.
 source $::env(SCRIPTS_DIR)/load.tcl
-foreach name {ECO_SOURCE ECO_MODE ECO_SPEF_SLOW ECO_SPEF_FAST} {
+foreach name {ECO_SOURCE ECO_MODES ECO_SPEF_SLOW ECO_SPEF_FAST} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco.tcl: $name is not set"
     }
@@ -12,25 +29,43 @@ foreach corner {SLOW FAST} {
         error "eco.tcl: $::env(ECO_SPEF_$corner) is not readable"
     }
 }
-load_design ../$::env(ECO_SOURCE)/6_1_fill.odb ../$::env(ECO_SOURCE)/6_1_fill.sdc
+foreach mode $::env(ECO_MODES) {
+    if {$mode ni {shift func}} {
+        error "eco.tcl: ECO_MODES holds '$mode', not shift or func"
+    }
+}
+set route_tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 3}]
+load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-# As after the clock tree: propagated clocks, scan_en free so that shift paths are repaired too.
-# Each mode is read into a cleared timer, with the sign-off parasitics of both corners.
+# As after the clock tree: propagated clocks. The sign-off SDC helpers refuse a second input
+# delay with a reference pin on a port; the timer is cleared between modes, so their record of
+# such delays is cleared with it.
 set ::clock_tree_built 1
-proc load_mode {sdc free_scan_enable} {
+proc load_mode {mode} {
     sta::clear_sta
-    read_sdc $sdc
-    if {$free_scan_enable} {
-        unset_case_analysis [get_ports scan_en]
+    if {[info exists ::clock_arrival::referenced]} {
+        set ::clock_arrival::referenced {}
+    }
+    switch -- $mode {
+        shift {
+            read_sdc $::env(SHIFT_SDC_FILE)
+        }
+        func {
+            read_sdc $::env(FUNC_SDC_FILE)
+            # scan_en free, so that shift paths (Q to SI) get hold repair in this mode too.
+            unset_case_analysis [get_ports scan_en]
+        }
     }
     set_propagated_clock [all_clocks]
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
+    puts "eco: $mode mode"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
+    report_check_types -max_slew -max_capacitance -violators
 }
 
 # SNAPSHOT
@@ -42,63 +77,173 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # REPAIR
-# One mode a round (ECO_MODE), because the sign-off SDC helpers refuse a second set of port
-# delays in one session. In shift mode both domains share scan_clk, and paths between them
-# missed hold by up to 208 ps at sign-off, since the dsp_clk tree is the shorter.
-switch -- $::env(ECO_MODE) {
-    shift {
-        load_mode $::env(SHIFT_SDC_FILE) 0
-        repair_design
+foreach mode $::env(ECO_MODES) {
+    load_mode $mode
+    repair_design
+    if {$mode eq "shift"} {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-    }
-    func {
-        load_mode $::env(FUNC_SDC_FILE) 1
-        repair_design
+    } else {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
         repair_timing -setup -setup_margin 0
     }
-    default {
-        error "eco.tcl: ECO_MODE is $::env(ECO_MODE), not shift or func"
+}
+
+# PLACEMENT
+proc changed_cells {block before} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            lappend changed $inst
+        }
     }
+    return $changed
+}
+set changed [changed_cells $block $before]
+set status [dict create]
+foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+}
+foreach inst $changed {
+    dict unset status [$inst getName]
+}
+dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus LOCKED
 }
 detailed_placement
+dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
+}
 check_placement -verbose
+set changed [changed_cells $block $before]
+set removed [llength [lmap name [dict keys $before] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
+puts "eco: [llength $changed] new, resized or moved cells, $removed cells removed"
 
 # NETS TO ROUTE AGAIN
-# Every net on a new, resized or moved cell loses its wires, and the router lays them anew.
-set touched {}
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+set touched [dict create]
+foreach inst $changed {
+    foreach net [signal_nets $inst] {
+        dict set touched [$net getName] $net
+    }
+}
+# Neighbours: cells in the same row whose outline lies within half a micron of a changed cell.
+set reach [expr {[$block micronsToDbu 0.5]}]
+set neighbours 0
+# The cells are binned by row.
+set rows [dict create]
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
+    if {![string match CORE* [[$inst getMaster] getType]]} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set is_changed [dict create]
+foreach inst $changed {
+    dict set is_changed [$inst getName] 1
+}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    if {![dict exists $rows $y]} continue
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    foreach other [dict get $rows $y] {
+        if {[dict exists $is_changed [$other getName]]} continue
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1} continue
+        incr neighbours
+        foreach net [signal_nets $other] {
+            dict set touched [$net getName] $net
         }
     }
 }
-set removed [llength [lmap name [dict keys $before] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
-puts "eco: [dict size $touched] nets to route again, $removed cells removed"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+puts "eco: [dict size $touched] nets to route again, $neighbours neighbouring cells"
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
+destroy_wires [dict values $touched]
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# DETAILED ROUTING
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set routed 0
+for {set try 1} {$try <= $route_tries} {incr try} {
+    set messages $::env(LOG_DIR)/eco_route_$try.log
+    utl::teeFileBegin $messages
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+        set routed 1
+        break
+    }
+    set channel [open $messages]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set pin [string map {\\ {}} $pin]
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco.tcl: DRT-1231 names $pin, whose cell is not in the database"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco.tcl: DRT-1231 names $pin, which is on no net"
+        }
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    if {![dict size $nets]} {
+        error "eco.tcl: detailed_route stopped ($message) with no DRT-1231 pin to act on"
+    }
+    puts "eco: route try $try stopped on DRT-1231; destroying the wires of [dict keys $nets]"
+    destroy_wires [dict values $nets]
+}
+if {!$routed} {
+    error "eco.tcl: detailed_route stopped in each of $route_tries tries"
+}
+
+# ANTENNAS
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log]
+puts "eco: $antenna_nets nets break the antenna rule"
+if {$antenna_nets > 0} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -verbose 1
+    set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log]
+    puts "eco: $antenna_nets nets break the antenna rule after repair"
+}
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr loose
+        }
+    }
+}
+if {$loose} {
+    error "eco.tcl: $loose supply pins on no net after global_connect"
+}
 
 # RESULT
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-# The flow's functional SDC goes on with the database, whichever mode was repaired.
-file copy -force $::env(RESULTS_DIR)/../$::env(ECO_SOURCE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The flow's functional SDC goes on with the database, whichever modes were repaired.
+file copy -force $::env(RESULTS_DIR)/../$::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
