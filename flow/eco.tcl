@@ -13,11 +13,13 @@
 # Placement: only new and resized cells move. Every other cell is LOCKED around
 # detailed_placement and gets its status back after it.
 #
-# Routing: the wires of every net on a new, resized or moved cell, and on the cells that abut
-# them in their row (whose pin access the new neighbour can change), are destroyed; global
-# routing is incremental, and the router lays them anew. Where the router still stops on a pin
-# without an access point (DRT-1231), the wires of that pin's net are destroyed too and the
-# router runs again, up to ECO_ROUTE_TRIES times.
+# Routing: global routing is incremental, so every net keeps its guides and the changed nets get
+# new ones. ECO_ROUTE_SCOPE says whose wires are destroyed before detailed routing: all (the
+# default) or changed, the nets of new, resized or moved cells and of the cells that abut them
+# in their row. With changed, the router stopped twice in its third pass on a pin of an
+# untouched cell (DRT-1231), whose kept wire met the pin where its new pin access has no point.
+# Where the router stops so, the wires of that pin's net are destroyed too and the router runs
+# again, up to ECO_ROUTE_TRIES times.
 source $::env(SCRIPTS_DIR)/load.tcl
 foreach name {ECO_SOURCE ECO_MODES ECO_SPEF_SLOW ECO_SPEF_FAST} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -35,6 +37,10 @@ foreach mode $::env(ECO_MODES) {
     }
 }
 set route_tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 3}]
+set route_scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "all"}]
+if {$route_scope ni {all changed}} {
+    error "eco.tcl: ECO_ROUTE_SCOPE is $route_scope, not all or changed"
+}
 load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
 set block [ord::get_db_block]
 
@@ -166,7 +172,14 @@ foreach inst $changed {
         }
     }
 }
-puts "eco: [dict size $touched] nets to route again, $neighbours neighbouring cells"
+if {$route_scope eq "all"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "eco: [dict size $touched] nets to route again ($route_scope), $neighbours neighbouring cells"
 proc destroy_wires {nets} {
     foreach net $nets {
         set wire [$net getWire]
@@ -195,9 +208,12 @@ for {set try 1} {$try <= $route_tries} {incr try} {
     close $channel
     set nets [dict create]
     foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        set pin [string map {\\ {}} $pin]
         set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
         if {$inst eq "NULL"} {
             error "eco.tcl: DRT-1231 names $pin, whose cell is not in the database"
         }
