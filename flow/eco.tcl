@@ -82,6 +82,104 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# GATE BALANCE
+# The tree step places each clock gate by placement-estimated arrivals. On route3's sign-off
+# parasitics the u_neighbor_gate subtree (3,322 flops) came 55 ps before the ungated flops of
+# core_clk, and u_emit_gate 35 ps, which broke the 80 ps skew target. With ECO_BALANCE_GATES=1
+# each gate whose registers' mean arrival (func mode, slow corner, sign-off parasitics) lies at
+# least half a stage before its domain's ungated flops gets BUFx2 (RVT) stages on its clock
+# input, as many as the gap holds. A stage is counted at 26 ps, the slow-corner delay of the
+# same buffers in the shift-mode balance chain on signoff-r3g (26.0 to 26.7 ps each); arrivals
+# are not measured again after an insertion, since the split net loses its parasitics.
+proc clock_sinks {net} {
+    set registers {}
+    set gates {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend pending $next
+                }
+            } elseif {[regexp {^ICG} $master] && $pin eq "CLK"} {
+                lappend gates $inst
+            } elseif {[regexp {^(DFF|SDF)} $master] && $pin eq "CLK"} {
+                lappend registers "[$inst getName]/$pin"
+            }
+        }
+    }
+    return [list $registers $gates]
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "eco.tcl: no clock arrival at $pin"
+        }
+        set sum [expr {$sum + $arrival}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set balance_buffers {}
+if {[info exists ::env(ECO_BALANCE_GATES)] && $::env(ECO_BALANCE_GATES)} {
+    load_mode func
+    set chain_cell BUFx2_ASAP7_75t_R
+    set stage_delay 26.0
+    set plan {}
+    foreach mux {u_core_clock_mux.u_mux u_dsp_clock_mux.u_mux} {
+        lassign [clock_sinks [[[$block findInst $mux] findITerm Y] getNet]] free gates
+        if {![llength $free] || ![llength $gates]} {
+            error "eco.tcl: $mux reaches [llength $free] ungated flops and [llength $gates] clock gates"
+        }
+        set target [mean_arrival $free]
+        puts [format "eco: %s ungated flops %d, mean arrival %.1f ps" $mux [llength $free] $target]
+        foreach gate $gates {
+            set sinks [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+            if {![llength $sinks]} continue
+            set mean [mean_arrival $sinks]
+            set stages [expr {max(0, int(round(($target - $mean) / $stage_delay)))}]
+            puts [format "eco: %s %d registers, mean %.1f ps, %d stages" [$gate getName] [llength $sinks] $mean $stages]
+            if {$stages} {
+                lappend plan $gate $stages
+            }
+        }
+    }
+    foreach {gate stages} $plan {
+        lassign [$gate getLocation] gate_x gate_y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set name gate_balance_${stage}_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+            insert_buffer -buffer_cell $chain_cell -load_pins [get_pins "[$gate getName]/CLK"] \
+                -buffer_name $name -net_name ${name}_out \
+                -location [list [expr {[ord::dbu_to_microns $gate_x] - 2.0}] [ord::dbu_to_microns $gate_y]]
+            set buffer ""
+            foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+            if {$buffer eq "" || [[$buffer getMaster] getName] ne $chain_cell} {
+                error "eco.tcl: no $chain_cell drives [$gate getName]/CLK after insert_buffer"
+            }
+            $buffer setDoNotTouch 1
+            lappend balance_buffers $buffer
+        }
+    }
+    puts "eco: [llength $balance_buffers] gate balance buffers"
+}
+
 # REPAIR
 foreach mode $::env(ECO_MODES) {
     load_mode $mode
@@ -125,6 +223,13 @@ check_placement -verbose
 set changed [changed_cells $block $before]
 set removed [llength [lmap name [dict keys $before] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
 puts "eco: [llength $changed] new, resized or moved cells, $removed cells removed"
+if {[info exists ::env(ECO_STOP_AFTER_PLACEMENT)] && $::env(ECO_STOP_AFTER_PLACEMENT)} {
+    foreach mode $::env(ECO_MODES) {
+        load_mode $mode
+    }
+    puts "eco: stopped after placement (ECO_STOP_AFTER_PLACEMENT), nothing written"
+    exit 0
+}
 
 # NETS TO ROUTE AGAIN
 proc signal_nets {inst} {
@@ -245,7 +350,14 @@ if {$antenna_nets > 0} {
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
+# global_connect passes over dont_touch cells.
+foreach buffer $balance_buffers {
+    $buffer setDoNotTouch 0
+}
 global_connect
+foreach buffer $balance_buffers {
+    $buffer setDoNotTouch 1
+}
 check_placement -verbose
 set loose 0
 foreach inst [$block getInsts] {
