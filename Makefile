@@ -65,7 +65,8 @@ cts: platform
 	@$(STAMPS) current cts || { $(ORFS) cts && $(STAMPS) record cts; }
 	@$(STAMPS) current shift_hold || { \
 		echo "shift-mode step on $(RESULTS_DIR)/4_1_cts.odb" && \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
+		cp flow/shift_hold.tcl $(RESULTS_DIR)/shift_hold.tcl && \
+		$(ORFS) run RUN_SCRIPT=$(RESULTS_DIR)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
 		ECO_SOURCE_DB=$(RESULTS_DIR)/4_cts.odb ECO_TARGET_DB=$(RESULTS_DIR)/4_cts.odb $(OPENROAD) flow/eco_supply.tcl && \
 		$(STAMPS) record shift_hold; }
 
@@ -130,11 +131,14 @@ ECO_SPEF    ?= build/signoff/$(ECO_SOURCE)/parasitics
 ECO_ORFS     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 ECO_RESULTS  = $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_VARIANT)
 
+# OpenROAD reads its script as it runs, so each run takes a copy: an edit during a run would
+# otherwise be read from the old offset (it stopped one run after detailed routing).
 eco: platform
 	mkdir -p $(ECO_RESULTS)
+	cp flow/eco.tcl $(ECO_RESULTS)/eco.tcl
 	ECO_SOURCE=$(ECO_SOURCE) ECO_MODES='$(ECO_MODES)' ECO_BALANCE_GATES=$(ECO_BALANCE_GATES) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) \
 		ECO_STOP_AFTER_PLACEMENT=$(ECO_STOP_AFTER_PLACEMENT) ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF)/FF.spef \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+		$(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	for file in 1_2_yosys.v scan_chains.txt; do \
 		cp $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/$$file $(ECO_RESULTS)/; \

@@ -354,6 +354,16 @@ the mean arrival of its tree's ungated flops; the nearest leaf alone clocked a b
 which its own subtree ends at the mean arrival of the ungated flops. Every fakeram input needs 50 ps of hold at every
 corner, so the macro inputs take most of the hold buffers.
 
+Timing ECO. The flow repairs hold on placement estimates with one derate for both corners, and on route3 that left
+11.8 ps of macro-input hold at FF and 39.3 ps of shift-mode input hold at SS to the sign-off parasitics. make eco
+(flow/eco.tcl) therefore repairs the routed database again, timed with the sign-off run's SPEF of each corner: a
+shift-mode round (repair_design, hold repair) and then a func-mode round (hold with scan_en free, then setup), in one
+session with the timer cleared between modes. Only new and resized cells move in detailed_placement. Every net's wires
+are then destroyed and the router lays them out again from the kept global-route guides, because on a partial re-route
+the router stopped twice on a pin of an untouched cell whose kept wire met the pin away from its new access points. The
+same session can first balance the clock gates on the sign-off parasitics (ECO_BALANCE_GATES): on route3 the
+u_neighbor_gate subtree arrived 55 ps before the ungated core_clk flops, although the placement estimate had them level.
+
 IR drop. The limit is 2% of 0.70 V, 14 mV, on each rail, shared with the chip grid above the block's M9 pins. We keep
 1.5% (10.5 mV) for the block. We estimate 12.8 mW for the macros (1.2 mW for each 256x64 and 2.0 mW for the 2048x39,
 which are estimates because the SRAM models are abstract) and 20 to 30 mW of logic at TT, about 60 mA.

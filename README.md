@@ -84,11 +84,20 @@ flow through placement (which stops on an unconstrained endpoint, an unclocked r
 misplaced macro), the floorplan check, the scan shift simulation, the tests of the project's own scripts, and
 `signoff run --early` on the placed database.
 
+To rebuild every result from the committed files in an empty build folder (several hours):
+
+    make release
+
+It runs the flow to GDS in the variant `release`, its full sign-off run (whose parasitics the timing ECO reads), the
+timing ECO into `release_eco`, and then the full sign-off run, recorded in runs/signoff.csv, and the project's own
+scripts on the ECO's database.
+
 Other targets: `make place`, `make cts`, `make grt`, `make route`, `make finish` (the flow stages, each restarting from
-the first stale one; `make cts` also runs the shift-mode step of flow/shift_hold.tcl), `make check-floorplan`, `make scan-sim` and `make scan-sim-final` (shift through all eight chains
+the first stage whose inputs changed in content; `make cts` also runs the shift-mode step of flow/shift_hold.tcl), `make check-floorplan`, `make scan-sim` and `make scan-sim-final` (shift through all eight chains
 on the placed and the final database), `make fourstate`, `make check-layout` (clock layers, skew, SLVT share and outline
 of the final database), `make tests` and `make test-check-layout` (each of the project's own checks on its bad inputs),
-`make eco` (flow/eco.tcl on a routed variant, one mode a round), `make eco-supply` (ties supply pins left on no net
+`make eco` (flow/eco.tcl on a routed variant: clock gate balance, then shift-mode and func-mode repair on the
+sign-off parasitics, and a new detailed route), `make eco-supply` (ties supply pins left on no net
 in a routed variant, with no change to cells or wires) and `make signoff`, which rebuilds every stage that is
 missing or stale and then runs the full `signoff run` and the project's own scripts on the final database. The figures in
 the table above were made by the runs named there; runs/ has their records.
@@ -110,6 +119,9 @@ the table above were made by the runs named there; runs/ has their records.
   completes.
 - make finish re-merges the GDS on every call (ORFS's merge rule has a phony prerequisite), so two make targets that
   both depend on finish must not run at the same time; run them in one make, or with -o finish once it is built.
-- The stage rebuild follows file dates, as ORFS does, not content.
+- A stage reruns when the content of its inputs changes (scripts/stage_stamps.py): the project files that it reads,
+  the kit and ORFS's own scripts. The tool binaries and the Makefile's recipe text are not part of the keys, and any
+  change to flow/config.mk reruns the flow from synthesis. Variants built before these keys existed have none, and the
+  stage targets refuse them rather than rebuild over them.
 - The layout checks of sign-off on the routed database judge macros by their abstracts; fakeram timing and power are
   estimates from typical-only views.
