@@ -41,8 +41,17 @@ set route_scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_S
 if {$route_scope ni {all changed}} {
     error "eco.tcl: ECO_ROUTE_SCOPE is $route_scope, not all or changed"
 }
+set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "design hold setup"}]
+foreach step $steps {
+    if {$step ni {design hold setup}} {
+        error "eco.tcl: ECO_STEPS holds '$step', not design, hold or setup"
+    }
+}
 load_design ../$::env(ECO_SOURCE)/6_final.odb ../$::env(ECO_SOURCE)/6_final.sdc
 set block [ord::get_db_block]
+# The flow's stage scripts bar these cells; without the list repair_design took an HB1xp67 as a
+# repeater on a 48 um net (route3x and route3y, 216 ps slew at SS).
+set_dont_use $::env(DONT_USE_CELLS)
 
 # CONSTRAINTS
 # As after the clock tree: propagated clocks. The sign-off SDC helpers refuse a second input
@@ -183,11 +192,13 @@ if {[info exists ::env(ECO_BALANCE_GATES)] && $::env(ECO_BALANCE_GATES)} {
 # REPAIR
 foreach mode $::env(ECO_MODES) {
     load_mode $mode
-    repair_design
-    if {$mode eq "shift"} {
+    if {"design" in $steps} {
+        repair_design
+    }
+    if {"hold" in $steps} {
         repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-    } else {
-        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
+    if {"setup" in $steps && $mode eq "func"} {
         repair_timing -setup -setup_margin 0
     }
 }
