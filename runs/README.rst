@@ -20,6 +20,8 @@ route2      869cdc8  GDS           +87 (3)  0        +1.2 (3) 0          0     2
 pdn1        8302aa4  floorplan (4) -        -        -        -          0     -            route3.rst
 route3      8302aa4  GDS           +44 (5)  0        -12 (5)  0          0     20,366       route3.rst
 route3g     c85cb1d  supply ECO    +44 (6)  0        -12 (6)  0          0     20,366       route3.rst
+route3x     3b9557f  timing ECO    +46 (7)  0        +7.9 (7) -          0 (8) 20,422       route3y.rst
+route3y     7ff0bad  timing ECO    +44 (9)  0        +10 (9)  -          0 (8) 20,424       route3y.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -40,6 +42,15 @@ was -39 ps at the stream inputs. DRC is the sign-off deck's count in judged rule
 
 (6) route3 with the supply pins of the twelve balance-chain buffers tied (make eco-supply ECO_SOURCE=r3
 ECO_VARIANT=r3g); cells and wires are route3's. Figures from its full sign-off run signoff-r3g.
+
+(7) From the sign-off run signoff-r3x, in which every timing item passed; its electrical check found two pins over the
+slew limit, and its DRC deck did not finish. Area is the sign-off's cell area (10,715 um2) plus the macros.
+
+(8) The router's marker count; the sign-off deck has not judged these layouts.
+
+(9) The ECO session's own figures before routing (func setup and hold with the sign-off parasitics of signoff-r3g and
+the flow's envelope derate); no full sign-off run of route3y finished. Area is make check-layout's cell area
+(10,717 um2) plus the macros.
 
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
 run signoff-r3g.

@@ -82,7 +82,51 @@ own commands (``make do-6_report do-gds`` of ORFS for the variant, NUM_CORES=2).
 Sign-off
 --------
 
-SIGNOFF_FIGURES_PLACEHOLDER
+signoff-r3x (``-D variant=r3x -j 7``) ran beside route3y's routing and signoff-r3y. Its own lines::
+
+    PASS  lock, size, design, structure, placement, grid, equiv, parasitics, corners, coverage, lvs, crossings,
+          macros, bench, power, gatesim, ir, routing, mutants, rtl, goals
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst _071729_/A2 0.2171 ns (at most 0.15), wire28120/Y 0.2158 ns
+    FAIL  slack        42 of 43 items passed
+            fail pending/*: nothing fails under the pending row sundog_pcc:slack: remove the row
+    SIGNOFF FAIL sundog_pcc (not signed off): 21 passed; failed: drc, slack, clocks, sdc, constrained, exceptions,
+          record; open: electrical
+
+drc, clocks, sdc, constrained and exceptions did not judge anything: their tools were ended by hand (SIGTERM) when
+the run was stopped to free memory for route3z, and record failed because the run had no --record. Every timing item
+passed, so the slack row of signoff/pending is removed:
+
+====== ========================= =========================
+Mode   Worst setup (ns)          Worst hold (ns)
+====== ========================= =========================
+func   +0.0457 (SS)              +0.0079 (FF)
+shift  +0.4101 (SS)              +0.0079 (FF), +0.0158 (SS)
+====== ========================= =========================
+
+Figures of the run: setup 45.7 ps, hold 7.9 ps, power 48.99 mW, cell area 10,715 um2, wire length 410,700 um.
+
+The slew miss came from the ECO itself: its session had no don't-use list, and repair_design took an HB1xp67 as the
+repeater of the 48 um net into _071729_/A2 (157 ps before the ECO). flow/eco.tcl now sets the flow's DONT_USE_CELLS
+(360794e).
+
+signoff-r3y (``-D variant=r3y -j 7 --record``) and route3z (repair_design alone on route3y, with signoff-r3y's
+parasitics and the don't-use list: one cell resized and one buffer added, 10 nets to route) were run side by side, and
+the kernel's out-of-memory killer ended route3z's detailed route; signoff-r3y ended with it before any verdict (7
+checks passed: lock, size, structure, design, placement, grid, equiv). A second try of route3z was stopped at the end of
+the session before its routing. A timing-only run on route3y, signoff-r3y-timing (``--only slack,electrical,clocks -j 14``,
+out build/signoff/r3y_timing), then gave::
+
+    PASS  clocks       13 of 13 items passed
+    OPEN  electrical   slew/func/SS and slew/shift/SS: _071729_/A2 0.1785 ns, wire28129/Y 0.1772 ns (at most 0.15)
+    OPEN  slack        40 of 42 items passed
+            fail hold/func/SS: -0.001797 ns, u_pairs.eps_squared[22] QN to u_lane[3].u_distance.partial_sum[13] SI;
+                 3 of 22747 endpoints miss (the same in shift mode)
+
+Setup was +51.0 ps. The gate balance cost three scan shift paths their hold margin at SS; the ECO session had seen
+them above its 10 ps margin. The next round is hold repair on route3y's own parasitics with the don't-use list
+(``make eco ECO_SOURCE=r3y ECO_STEPS='design hold' ECO_BALANCE_GATES=0``) and a full sign-off run with the machine to
+itself.
 
 Project's own checks
 --------------------
@@ -95,7 +139,7 @@ Clock skew, dsp_clk      48.9 ps SS, 41.9 ps FF                   19.2 ps SS, 27
 Clock wires off layer    58 (fail)                                66 (fail)
 SLVT share               5.4%                                     5.4%
 Utilization              34.5%                                    34.5%
-Scan shift, final        not run                                  SCAN_PLACEHOLDER
+Scan shift, final        not run                                  11,013 flops pass
 ======================== ======================================== ========================================
 
 On route3y the earliest core_clk register is u_binner.range_difference[0] at 561.8 ps and the latest

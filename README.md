@@ -6,25 +6,25 @@ runs DBSCAN (core points, cluster merge by union-find, border points) and return
 frame summary on a second stream. It is one flat block on ASAP7 with ten fakeram macros, clocked at 800 MHz (core_clk)
 with both streams on a 600 MHz asynchronous dsp_clk, and it is meant to be handed to chip integration as a hard macro.
 
-![Routed layout (run route3): macros gray, logic blue, clock and hold buffers green, pins red](runs/route3.png)
+![Routed layout (run route3y): macros gray, logic blue, clock and hold buffers green, pins red](runs/route3y.png)
 
-The picture is the routed database of run route3: the cell table unrotated at the west edge with its pins facing east,
+The picture is the routed database of run route3y: the cell table unrotated at the west edge with its pins facing east,
 the sort list and the four detection banks along the north edge, the union table and moment macros at the north-east
 corner, and the stream pins along the south edge. The die is 346.14 x 174.15 um, fixed at RTL freeze (doc/plan.rst).
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (commit e11ee41). Run route3 (flow of 8302aa4) went from RTL to GDS
-with 0 detailed-route markers and 0 antenna violations; route3g is the same layout with the supply pins of twelve late
-buffers tied (make eco-supply). Its full sign-off run signoff-r3g passed every check but slack and electrical, among
-them rtl (the final netlist proved against the RTL register by register, now that synthesis keeps the flops'
-names), equiv, crossings, clocks, grid, IR, LVS, routing, power, the DRC deck (no marker in a judged rule, with the
-supply grid rebuilt layer by layer) and every func-mode setup item (+43.7 ps at SS). Shift-mode hold between the
-domains, -208 ps on route2, passes. Open: hold at the fast corner on union-table macro inputs (-11.8 ps, 32 endpoints,
-both modes), shift-mode input hold at the stream pins at SS (-39.3 ps, 15 endpoints) and one 157 ps slew (limit 150 ps).
-The timing ECO meant for them (route3e) stopped in detailed routing and was not judged. signoff/pending lists every open
-item with its figure and cause; runs/route3.rst has the runs. runs/signoff.csv holds signoff-r3g's main figures,
-written by that run (--record).
+with 0 detailed-route markers and 0 antenna violations, and route3g is the same layout with the supply pins of twelve
+late buffers tied; its full sign-off run signoff-r3g passed every check but slack and electrical. The timing ECO
+(make eco) then repaired route3g on signoff-r3g's parasitics and routed the block again: route3x with hold repair alone,
+route3y with the clock gates balanced first. signoff-r3x passed every timing item (setup +45.7 ps, hold +7.9 ps at FF,
+shift hold met), so the slack row is gone, and 21 checks passed, among them rtl, equiv, grid, IR, LVS, routing, power,
+crossings and gatesim. It found two pins over the slew limit (217 ps) on a repeater that the ECO took from the barred
+cells; the fix (the don't-use list in the ECO session) did not get a routed run in this pass. Its DRC deck, clocks and
+SDC checks were stopped by hand before they judged. route3y meets the 80 ps skew target (60.2 ps at SS, was 103.1);
+a timing-only sign-off run of it passed clocks and found hold 1.8 ps short at SS on three scan shift paths. signoff/pending lists every open item; runs/route3.rst and runs/route3y.rst have
+the runs. runs/signoff.csv still holds signoff-r3g's figures.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -35,19 +35,20 @@ written by that run (--record).
 | Mutants caught, all / control | 85% / 70% | passed (29 of 30 / 16 of 20 at 2176a00) | signoff-r3g |
 | Equivalence, synthesized against final netlist | equivalent | passed (scan_en and test_mode held 0) | signoff-r3g |
 | Final netlist against the RTL, register by register | equivalent | passed (8 of 34,142 points on 20,000 random cycles) | signoff-r3g |
-| Setup, func, SS with aged derate and 5% OCV | at least 0 | +43.7 ps | signoff-r3g |
-| Hold, func, every corner | at least 0 | -11.8 ps (FF, union-table inputs), open | signoff-r3g |
-| Hold, shift mode | at least 0 | -39.3 ps (SS, stream inputs), open; between the domains met | signoff-r3g |
+| Setup, func, SS with aged derate and 5% OCV | at least 0 | +45.7 ps | signoff-r3x |
+| Hold, func, every corner | at least 0 | +7.9 ps (FF) | signoff-r3x |
+| Hold, shift mode | at least 0 | +7.9 ps (FF), +15.8 ps (SS) | signoff-r3x |
+| Transition, data pins | at most 150 ps | 217 ps at one repeater, open | signoff-r3x |
 | Static IR drop | at most 2% | 1.22% VDD, 1.39% VSS (route2: 0.74%, 0.71%) | signoff-r3g |
 | DRC deck (no class beyond a stock block's) | none | none in 126 of 630 windows | signoff-r3g |
-| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, route3 |
-| Clock skew per domain (register arrival spread) | 80 ps | 103.1 ps core_clk at SS, open (dsp_clk 48.8) | make check-layout, route3 |
-| Clock trunks on M5-M7, leaves on M2-M4 (routed) | no segment off | 66 wires off, open | make check-layout, route3 |
-| SLVT share of cells | at most 25% | 5.4% | make check-layout, route3 |
-| Utilization | 53% starting figure | 34.4% in the fixed 2:1 outline | make check-layout, route3 |
-| Detailed route markers, antenna violations | 0 | 0, 0 | route3 |
+| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, route3y |
+| Clock skew per domain (register arrival spread) | 80 ps | 60.2 ps core_clk at SS (route3x 103.3), dsp_clk 19.2 ps | make check-layout, route3y |
+| Clock trunks on M5-M7, leaves on M2-M4 (routed) | no segment off | 66 wires off, open (route3x 58) | make check-layout, route3y |
+| SLVT share of cells | at most 25% | 5.4% | make check-layout, route3y |
+| Utilization | 53% starting figure | 34.5% in the fixed 2:1 outline | make check-layout, route3y |
+| Detailed route markers, antenna violations | 0 | 0, 0 | route3y (router count) |
 | Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,187 | signoff-r3g (size) |
-| Test command in a fresh clone, bare environment | exit 0 | exit 0 | bash .ci/run, 8302aa4 (NUM_CORES=3) |
+| Test command in a fresh clone, bare environment | exit 0 | exit 0 (55 min) | bash .ci/run, 3b9557f (NUM_CORES=3) |
 
 ## Layout of the repository
 
@@ -108,15 +109,16 @@ the table above were made by the runs named there; runs/ has their records.
   stream link, the union-find's per-lane preload constant and the Doppler origin's write enable). Each changes no word
   at the ports under the specification; the reasons are in the mutant record of the commit that added the last cases.
 - The flow times both corners in one session with the worse derate of the two, so hold repair is pessimistic at the fast
-  corner and adds about 8,000 buffers, most of them on fakeram inputs; and its placement-based estimate still left
-  11.8 ps of macro-input hold and 39.3 ps of shift-mode input hold to the sign-off parasitics (route3).
-- The clock skew target (80 ps) is missed on core_clk at the slow corner (103.1 ps on route3, 84.1 on route2): the
-  macro clock pins are hung on the tree by placement-estimated arrivals, and every macro ended after the flop mean.
-  66 routed clock wires leave their layer range; the causes are listed in signoff/pending and runs/route3.rst.
-- flow/eco.tcl lets detailed_route lay out the whole block again from its guides, since every cell may move in its
-  detailed_placement (new cells alone should move). Run route3e routed for about 75 minutes on six threads at 36 GB
-  and then stopped with DRT-1231 on a pin of an untouched cell; the hold and slew misses above stay open until an ECO
-  completes.
+  corner and adds about 8,000 buffers, most of them on fakeram inputs; its placement-based estimate still left 11.8 ps of
+  macro-input hold and 39.3 ps of shift-mode input hold to the sign-off parasitics (route3), which the timing ECO repairs.
+- The tree step balances the clock gates by placement-estimated arrivals, which put u_neighbor_gate's 3,322 flops 58 ps
+  early on the sign-off parasitics; the ECO's gate balance mends it (route3y), not the tree step itself.
+- 66 routed clock wires leave their layer range (route3y); the causes are listed in signoff/pending and runs/route3.rst.
+- The timing ECO routes the whole block again (about 55 minutes and 40 GB on 12 threads): a partial re-route stopped
+  twice on DRT-1231. Nothing else that needs memory may run beside it; the kernel ended one ECO's routing that ran beside
+  a sign-off run.
+- route3x and route3y carry a 48 um net driven by an HB1xp67 repeater (217 ps slew), taken by an ECO session without the
+  don't-use list. flow/eco.tcl now sets it; no routed run has that fix yet.
 - make finish re-merges the GDS on every call (ORFS's merge rule has a phony prerequisite), so two make targets that
   both depend on finish must not run at the same time; run them in one make, or with -o finish once it is built.
 - A stage reruns when the content of its inputs changes (scripts/stage_stamps.py): the project files that it reads,
