@@ -190,13 +190,18 @@ if {[info exists ::env(ECO_BALANCE_GATES)] && $::env(ECO_BALANCE_GATES)} {
 }
 
 # REPAIR
+# ECO_HOLD_MARGIN (ps, as HOLD_SLACK_MARGIN) widens the flow's hold margin for a round after a full re-route: the
+# first ECO of the release run (release_eco) left five endpoints 0.5 to 2.2 ps short on its new
+# wires although its session had held them at 10 ps on the old ones.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+puts "eco: hold margin $hold_margin"
 foreach mode $::env(ECO_MODES) {
     load_mode $mode
     if {"design" in $steps} {
         repair_design
     }
     if {"hold" in $steps} {
-        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+        repair_timing -hold -hold_margin $hold_margin
     }
     if {"setup" in $steps && $mode eq "func"} {
         repair_timing -setup -setup_margin 0

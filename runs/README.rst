@@ -22,6 +22,8 @@ route3      8302aa4  GDS           +44 (5)  0        -12 (5)  0          0     2
 route3g     c85cb1d  supply ECO    +44 (6)  0        -12 (6)  0          0     20,366       route3.rst
 route3x     3b9557f  timing ECO    +46 (7)  0        +7.9 (7) -          0 (8) 20,422       route3y.rst
 route3y     7ff0bad  timing ECO    +44 (9)  0        +10 (9)  -          0 (8) 20,424       route3y.rst
+release     c9cf047  GDS           +44 (10) 0        -12 (10) 0          0     20,366       release.rst
+release_eco c9cf047  timing ECO    +44 (11) 0        -2 (11)  -          0     20,413       release.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -52,5 +54,11 @@ slew limit, and its DRC deck did not finish. Area is the sign-off's cell area (1
 the flow's envelope derate); no full sign-off run of route3y finished. Area is make check-layout's cell area
 (10,717 um2) plus the macros.
 
+(10) make release from an empty build folder: the flow's own result, judged by the full sign-off run signoff-release
+(hold at FF, func mode; shift-mode hold at SS was -39 ps). Same cells and figures as route3.
+
+(11) From the full sign-off run signoff-release_eco; hold -2.2 ps at FF (func and shift), -0.5 ps at SS on three scan shift
+paths. DRC is the sign-off deck's count in judged rules; area is the sign-off's cell area (10,706 um2) plus the macros.
+
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
-run signoff-r3g.
+run signoff-release_eco (make release at c9cf047), the last run with --record.

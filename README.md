@@ -6,25 +6,24 @@ runs DBSCAN (core points, cluster merge by union-find, border points) and return
 frame summary on a second stream. It is one flat block on ASAP7 with ten fakeram macros, clocked at 800 MHz (core_clk)
 with both streams on a 600 MHz asynchronous dsp_clk, and it is meant to be handed to chip integration as a hard macro.
 
-![Routed layout (run route3y): macros gray, logic blue, clock and hold buffers green, pins red](runs/route3y.png)
+![Routed layout (run release_eco): macros gray, logic blue, clock and hold buffers green, pins red](runs/release_eco.png)
 
-The picture is the routed database of run route3y: the cell table unrotated at the west edge with its pins facing east,
+The picture is the routed database of run release_eco: the cell table unrotated at the west edge with its pins facing east,
 the sort list and the four detection banks along the north edge, the union table and moment macros at the north-east
 corner, and the stream pins along the south edge. The die is 346.14 x 174.15 um, fixed at RTL freeze (doc/plan.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (commit e11ee41). Run route3 (flow of 8302aa4) went from RTL to GDS
-with 0 detailed-route markers and 0 antenna violations, and route3g is the same layout with the supply pins of twelve
-late buffers tied; its full sign-off run signoff-r3g passed every check but slack and electrical. The timing ECO
-(make eco) then repaired route3g on signoff-r3g's parasitics and routed the block again: route3x with hold repair alone,
-route3y with the clock gates balanced first. signoff-r3x passed every timing item (setup +45.7 ps, hold +7.9 ps at FF,
-shift hold met), so the slack row is gone, and 21 checks passed, among them rtl, equiv, grid, IR, LVS, routing, power,
-crossings and gatesim. It found two pins over the slew limit (217 ps) on a repeater that the ECO took from the barred
-cells; the fix (the don't-use list in the ECO session) did not get a routed run in this pass. Its DRC deck, clocks and
-SDC checks were stopped by hand before they judged. route3y meets the 80 ps skew target (60.2 ps at SS, was 103.1);
-a timing-only sign-off run of it passed clocks and found hold 1.8 ps short at SS on three scan shift paths. signoff/pending lists every open item; runs/route3.rst and runs/route3y.rst have
-the runs. runs/signoff.csv still holds signoff-r3g's figures.
+The design is **not signed off**. The RTL is frozen (commit e11ee41). `make release` rebuilt every result from the
+committed files in an empty build folder on a new machine (commit c9cf047, 1 h 53 min on 12 threads; runs/release.rst):
+the flow to GDS (release, the same design as route3), its full sign-off run, the timing ECO (release_eco: gate balance
+and hold repair on the sign-off parasitics, the whole block routed again with 0 markers) and the full sign-off run
+signoff-release_eco, recorded in runs/signoff.csv. signoff-release_eco passed every group but slack: hold misses by
+0.5 ps at SS on three scan shift paths and by 2.2 ps at FF on two fakeram inputs, five endpoints that the ECO session had
+held at 10 ps before the re-route; setup is +43.7 ps and every slew pin passes. Its verdict line is FAIL only because
+the pending row for electrical had nothing left to fail; that row is now removed. A second hold round with a 20 ps
+margin (release_eco2) stopped twice before routing (RSZ-0074, then GRT-0116). The clock-layer check still finds 61
+wires off their layers. signoff/pending lists every open item. Earlier runs: runs/route3.rst and runs/route3y.rst.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -35,20 +34,20 @@ the runs. runs/signoff.csv still holds signoff-r3g's figures.
 | Mutants caught, all / control | 85% / 70% | passed (29 of 30 / 16 of 20 at 2176a00) | signoff-r3g |
 | Equivalence, synthesized against final netlist | equivalent | passed (scan_en and test_mode held 0) | signoff-r3g |
 | Final netlist against the RTL, register by register | equivalent | passed (8 of 34,142 points on 20,000 random cycles) | signoff-r3g |
-| Setup, func, SS with aged derate and 5% OCV | at least 0 | +45.7 ps | signoff-r3x |
-| Hold, func, every corner | at least 0 | +7.9 ps (FF) | signoff-r3x |
-| Hold, shift mode | at least 0 | +7.9 ps (FF), +15.8 ps (SS) | signoff-r3x |
-| Transition, data pins | at most 150 ps | 217 ps at one repeater, open | signoff-r3x |
+| Setup, func, SS with aged derate and 5% OCV | at least 0 | +43.7 ps | signoff-release_eco, c9cf047 |
+| Hold, func, every corner | at least 0 | -2.2 ps (FF, 2 endpoints), -0.5 ps (SS, 3), open | signoff-release_eco, c9cf047 |
+| Hold, shift mode | at least 0 | -2.2 ps (FF), -0.5 ps (SS), the same endpoints, open | signoff-release_eco, c9cf047 |
+| Transition, data pins | at most 150 ps | passed | signoff-release_eco, c9cf047 |
 | Static IR drop | at most 2% | 1.22% VDD, 1.39% VSS (route2: 0.74%, 0.71%) | signoff-r3g |
 | DRC deck (no class beyond a stock block's) | none | none in 126 of 630 windows | signoff-r3g |
-| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, route3y |
-| Clock skew per domain (register arrival spread) | 80 ps | 60.2 ps core_clk at SS (route3x 103.3), dsp_clk 19.2 ps | make check-layout, route3y |
-| Clock trunks on M5-M7, leaves on M2-M4 (routed) | no segment off | 66 wires off, open (route3x 58) | make check-layout, route3y |
-| SLVT share of cells | at most 25% | 5.4% | make check-layout, route3y |
-| Utilization | 53% starting figure | 34.5% in the fixed 2:1 outline | make check-layout, route3y |
-| Detailed route markers, antenna violations | 0 | 0, 0 | route3y (router count) |
+| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, release_eco |
+| Clock skew per domain (register arrival spread) | 80 ps | 60.4 ps core_clk at SS, dsp_clk 19.2 ps | make check-layout, release_eco |
+| Clock trunks on M5-M7, leaves on M2-M4 (routed) | no segment off | 61 wires off, open | make check-layout, release_eco |
+| SLVT share of cells | at most 25% | 5.4% | make check-layout, release_eco |
+| Utilization | 53% starting figure | 34.5% in the fixed 2:1 outline | make check-layout, release_eco |
+| Detailed route markers, antenna violations | 0 | 0, 0; DRC deck passed | release_eco (router), signoff-release_eco |
 | Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,187 | signoff-r3g (size) |
-| Test command in a fresh clone, bare environment | exit 0 | exit 0 (55 min) | bash .ci/run, 3b9557f (NUM_CORES=3) |
+| Test command in a fresh clone, bare environment | exit 0 | exit 0 | bash .ci/run, c9cf047 (NUM_CORES=3) |
 
 ## Layout of the repository
 
@@ -113,12 +112,13 @@ the table above were made by the runs named there; runs/ has their records.
   macro-input hold and 39.3 ps of shift-mode input hold to the sign-off parasitics (route3), which the timing ECO repairs.
 - The tree step balances the clock gates by placement-estimated arrivals, which put u_neighbor_gate's 3,322 flops 58 ps
   early on the sign-off parasitics; the ECO's gate balance mends it (route3y), not the tree step itself.
-- 66 routed clock wires leave their layer range (route3y); the causes are listed in signoff/pending and runs/route3.rst.
+- 61 routed clock wires leave their layer range (release_eco); the causes are listed in signoff/pending and runs/route3.rst.
 - The timing ECO routes the whole block again (about 55 minutes and 40 GB on 12 threads): a partial re-route stopped
   twice on DRT-1231. Nothing else that needs memory may run beside it; the kernel ended one ECO's routing that ran beside
   a sign-off run.
-- route3x and route3y carry a 48 um net driven by an HB1xp67 repeater (217 ps slew), taken by an ECO session without the
-  don't-use list. flow/eco.tcl now sets it; no routed run has that fix yet.
+- The timing ECO holds hold at its 10 ps margin on the old wires, and routing the whole block again takes up to about
+  12 ps of it (release_eco: five endpoints 0.5 to 2.2 ps short). ECO_HOLD_MARGIN widens the margin, but its one use
+  (release_eco2) stopped before routing on RSZ-0074 and then GRT-0116, not yet understood.
 - make finish re-merges the GDS on every call (ORFS's merge rule has a phony prerequisite), so two make targets that
   both depend on finish must not run at the same time; run them in one make, or with -o finish once it is built.
 - A stage reruns when the content of its inputs changes (scripts/stage_stamps.py): the project files that it reads,
