@@ -153,12 +153,17 @@ eco: platform
 # $(RELEASE_VARIANT)_eco; then the full sign-off run, recorded (--record), and the project's own
 # scripts on the ECO's database. The first sign-off run is expected to fail on the misses that
 # the ECO repairs, so its verdict does not stop the target; its parasitics must exist.
+# The ECO holds hold slack at RELEASE_HOLD_MARGIN ps (not the flow's 10 ps): on the make release
+# run of c9cf047 the ECO session held every endpoint at +10.0 ps on the old wires, and after the
+# full re-route signoff-release_eco found -2.2 ps at FF (u_det_bank0.u_macro/wd_in[41]), a move of
+# 12.2 ps; 20 ps leaves 7.8 ps above the largest move seen.
 RELEASE_VARIANT ?= release
+RELEASE_HOLD_MARGIN ?= 20
 
 release: platform
 	-$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)
 	test -s build/signoff/$(RELEASE_VARIANT)/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)/parasitics/FF.spef
-	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT)_eco
+	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
 	$(MAKE) --no-print-directory -k -o finish signoff FLOW_VARIANT=$(RELEASE_VARIANT)_eco SIGNOFF_FLAGS=--record
 
 # SUPPLY ECO

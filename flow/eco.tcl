@@ -190,9 +190,10 @@ if {[info exists ::env(ECO_BALANCE_GATES)] && $::env(ECO_BALANCE_GATES)} {
 }
 
 # REPAIR
-# ECO_HOLD_MARGIN (ps, as HOLD_SLACK_MARGIN) widens the flow's hold margin for a round after a full re-route: the
-# first ECO of the release run (release_eco) left five endpoints 0.5 to 2.2 ps short on its new
-# wires although its session had held them at 10 ps on the old ones.
+# ECO_HOLD_MARGIN (ps, as HOLD_SLACK_MARGIN) widens the flow's hold margin, since the full
+# re-route moves hold slack: the ECO of c9cf047's release run (release_eco) held every endpoint at
+# 10 ps on the old wires and left five endpoints 0.5 to 2.2 ps short on its new ones. make release
+# sets it (RELEASE_HOLD_MARGIN).
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 puts "eco: hold margin $hold_margin"
 foreach mode $::env(ECO_MODES) {
