@@ -150,9 +150,16 @@ eco: platform
 # RELEASE
 # Every result from committed files, in an empty build folder: the flow to GDS in the variant
 # RELEASE_VARIANT and its full sign-off run, whose parasitics the timing ECO reads; the ECO into
-# $(RELEASE_VARIANT)_eco; then the full sign-off run, recorded (--record), and the project's own
-# scripts on the ECO's database. The first sign-off run is expected to fail on the misses that
-# the ECO repairs, so its verdict does not stop the target; its parasitics must exist.
+# $(RELEASE_VARIANT)_eco (gate balance, hold and setup in both modes, every net routed again)
+# and its full sign-off run; a second hold round on those parasitics into $(RELEASE_VARIANT)_eco2
+# (hold only, every net routed again: with only the changed nets routed again, the router left
+# 340 markers between clock wires and the rails on b75483a's run); then the full sign-off run, recorded
+# (--record), and the project's own scripts on that database. The first two sign-off runs are
+# expected to fail on the misses that the next ECO repairs, so their verdicts do not stop the
+# target; their parasitics must exist. The second round exists because the first round's session
+# times its thousands of new nets without wires (flow/eco.tcl, the likely cause): on the run of
+# b75483a one fakeram input that it had held at 20 ps missed by 1.4 ps once routed, and a session
+# on the routed parasitics saw -2.1 ps there (runs/release2.rst).
 # The ECO holds hold slack at RELEASE_HOLD_MARGIN ps (not the flow's 10 ps): on the make release
 # run of c9cf047 the ECO session held every endpoint at +10.0 ps on the old wires, and after the
 # full re-route signoff-release_eco found -2.2 ps at FF (u_det_bank0.u_macro/wd_in[41]), a move of
@@ -164,7 +171,11 @@ release: platform
 	-$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)
 	test -s build/signoff/$(RELEASE_VARIANT)/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)/parasitics/FF.spef
 	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
-	$(MAKE) --no-print-directory -k -o finish signoff FLOW_VARIANT=$(RELEASE_VARIANT)_eco SIGNOFF_FLAGS=--record
+	-$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)_eco
+	test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/FF.spef
+	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT)_eco ECO_VARIANT=$(RELEASE_VARIANT)_eco2 ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
+		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS=hold
+	$(MAKE) --no-print-directory -k -o finish signoff FLOW_VARIANT=$(RELEASE_VARIANT)_eco2 SIGNOFF_FLAGS=--record
 
 # SUPPLY ECO
 # flow/eco_supply.tcl ties loose supply pins of ECO_SOURCE's final database, with no change to

@@ -24,6 +24,8 @@ route3x     3b9557f  timing ECO    +46 (7)  0        +7.9 (7) -          0 (8) 2
 route3y     7ff0bad  timing ECO    +44 (9)  0        +10 (9)  -          0 (8) 20,424       route3y.rst
 release     c9cf047  GDS           +44 (10) 0        -12 (10) 0          0     20,366       release.rst
 release_eco c9cf047  timing ECO    +44 (11) 0        -2 (11)  -          0     20,413       release.rst
+rel2        b75483a  GDS           +44 (12) 0        -12 (12) 0          0     20,366       release2.rst
+rel2_eco    b75483a  timing ECO    +42 (13) 0        -1 (13)  -          0     20,960       release2.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -60,5 +62,12 @@ the flow's envelope derate); no full sign-off run of route3y finished. Area is m
 (11) From the full sign-off run signoff-release_eco; hold -2.2 ps at FF (func and shift), -0.5 ps at SS on three scan shift
 paths. DRC is the sign-off deck's count in judged rules; area is the sign-off's cell area (10,706 um2) plus the macros.
 
+(12) make release at b75483a from an empty build folder (variant release): the flow's own result, judged by the full
+sign-off run signoff-rel2. The same cells and figures as release.
+
+(13) make release at b75483a, variant release_eco (ECO hold margin 20 ps, 8,137 hold buffers), judged by the full
+sign-off run signoff-rel2_eco: hold -1.4 ps at FF on one fakeram input, every other group passed. Area is the sign-off's
+cell area (11,253 um2) plus the macros.
+
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
-run signoff-release_eco (make release at c9cf047), the last run with --record.
+run signoff-rel2_eco (make release at b75483a), the last run with --record.
