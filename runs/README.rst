@@ -26,6 +26,7 @@ release     c9cf047  GDS           +44 (10) 0        -12 (10) 0          0     2
 release_eco c9cf047  timing ECO    +44 (11) 0        -2 (11)  -          0     20,413       release.rst
 rel2        b75483a  GDS           +44 (12) 0        -12 (12) 0          0     20,366       release2.rst
 rel2_eco    b75483a  timing ECO    +42 (13) 0        -1 (13)  -          0     20,960       release2.rst
+rel2_eco2   eb69283  hold ECO      +41 (14) 0        +18 (14) -          0     20,980       release2.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -69,5 +70,9 @@ sign-off run signoff-rel2. The same cells and figures as release.
 sign-off run signoff-rel2_eco: hold -1.4 ps at FF on one fakeram input, every other group passed. Area is the sign-off's
 cell area (11,253 um2) plus the macros.
 
+(14) Second hold round on signoff-rel2_eco's parasitics (82 hold buffers, every net routed again), flow and
+flow/eco.tcl of b75483a; judged by the full sign-off run signoff-rel2_eco2: SIGNOFF PASS. Hold is the worst of both
+modes and all corners (+18.2 ps at SS; +18.8 ps at FF). Area is the sign-off's cell area (11,273 um2) plus the macros.
+
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
-run signoff-rel2_eco (make release at b75483a), the last run with --record.
+run signoff-rel2_eco2, the last run with --record.

@@ -1,12 +1,14 @@
-Second rebuild from committed files (runs rel2, signoff-rel2, rel2_eco, signoff-rel2_eco, rel2_eco2)
-=====================================================================================================
+Second rebuild from committed files (runs rel2, signoff-rel2, rel2_eco, signoff-rel2_eco, rel2_eco2, signoff-rel2_eco2)
+========================================================================================================================
 
 ``make release NUM_CORES=12`` ran once more from an empty build folder, at commit b75483a, from 17:28 to 19:48 on
 2026-12-22 (2 h 20 min). The one change from the run of c9cf047 (runs/release.rst) is the ECO's hold margin: 20 ps
 (RELEASE_HOLD_MARGIN) in place of the flow's 10 ps, since the full re-route of that run moved hold slack by up to
 12.2 ps. The target builds the variants release and release_eco; this record calls them rel2 and rel2_eco, and their
-sign-off runs signoff-rel2 and signoff-rel2_eco (build/signoff/release and build/signoff/release_eco). The commands
-and figures were read from the make log and the stage logs of the run; logs are not committed.
+sign-off runs signoff-rel2 and signoff-rel2_eco (build/signoff/release and build/signoff/release_eco). The second
+hold round (rel2_eco2) and its sign-off run (signoff-rel2_eco2) were then run by hand with make eco and make signoff;
+make release now runs those steps too, but has not run from start to end in that form. The commands and figures were
+read from the make logs and the stage logs of the runs; logs are not committed.
 
 Flow (rel2)
 -----------
@@ -117,3 +119,65 @@ rails, for example clknet_0_u_det_fifo.g_row[2].row_clk against VSS. The wires o
 because their flops abut a changed cell. The result was not judged further; the round was run again with every net
 routed again (ECO_ROUTE_SCOPE=all, the scope that reached 0 markers in every earlier ECO), and make release takes
 that scope.
+
+Second hold round, every net routed again (rel2_eco2)
+-----------------------------------------------------
+
+``make eco NUM_CORES=12 ECO_SOURCE=release_eco ECO_VARIANT=release_eco2 ECO_BALANCE_GATES=0 ECO_MODES='func shift'
+ECO_STEPS=hold ECO_HOLD_MARGIN=20`` (every net routed again, the default scope), at eb69283 with flow/eco.tcl unchanged
+since b75483a, 20:42 to 21:20. The repair was the same as in the first try: 82 hold buffers in the func round, none in
+the shift round, 277 new or moved cells. 87,060 nets were routed again: markers by pass 15,047, 1,330, 461, 4, 0;
+0 antenna violations; 26 min 57 s on 12 threads, peak 40.3 GB.
+
+Sign-off of the second round (signoff-rel2_eco2)
+------------------------------------------------
+
+``make -k -o finish signoff NUM_CORES=12 FLOW_VARIANT=release_eco2 SIGNOFF_FLAGS=--record``, 21:23 to 21:52, with
+the pending row for slack removed from signoff/pending before the run. The tool's lines::
+
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 126 of the die's 630 windows; --seed draws others
+    PASS  ir           2 of 2 items passed   (1.2157 % VDD, 1.3873 % VSS, at most 2)
+    PASS  mutants      2 of 2 items passed   (29 of 30 all, 16 of 20 control)
+    figures: bench_frame_cycles=26384 synth_cells=66187 die_area_um2=60280 core_area_um2=59161 cell_area_um2=11273
+             wire_length_um=4.1489e+05 power_mw=49.094 period_ns=1.25 setup_slack_ns=0.041026 hold_slack_ns=0.018157
+             timed_endpoints=56825 exceptions=20 excepted_endpoints=2472 max_delays_ns=1.25
+    SIGNOFF PASS sundog_pcc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every group passed: lock, size, placement, structure, design, bench, grid, coverage (99.8% lines, 99.5% branches),
+equiv, macros, crossings, electrical, parasitics, corners, slack, lvs, power, constrained, clocks, exceptions, sdc,
+gatesim, ir, mutants, routing, drc, rtl and goals. runs/signoff.csv is this run's record (--record).
+
+Worst path per mode and corner, from the run's timing reports (slack in ns)::
+
+    func  SS setup  0.0410  u_moment.fetch_bank[1]$_DFF_P_ -> u_moment.add_minimum[34]$_DFF_P_
+    func  SS hold   0.0182  u_binner.det_count[0]$_SDFFE_PP0P_ -> u_marker.stage_first[2]$_DFF_P_
+    func  TT setup  0.3962  u_moment.fetch_bank[1]$_DFF_P_ -> u_moment.add_minimum[33]$_DFF_P_
+    func  TT hold   0.0296  u_lane[0].u_distance.partial_sum[15]$_DFF_P_ -> u_lane[0].u_distance.partial_carry[17]$_DFF_P_
+    func  FF setup  0.4536  u_clu_fifo.g_row[0].row_data[34]$_DFF_P_ -> clu_data[34]
+    func  FF hold   0.0188  u_fetch.bank_read[2]$_SDFF_PP0_ -> u_det_bank2.u_macro
+    shift SS setup  0.4044  core_rst_n -> u_sequencer.cycle_report[102]$_SDFFE_PP0P_
+    shift SS hold   0.0182  u_binner.det_count[0]$_SDFFE_PP0P_ -> u_marker.stage_first[2]$_DFF_P_
+    shift TT setup  0.6577  core_rst_n -> u_sequencer.cycle_report[102]$_SDFFE_PP0P_
+    shift TT hold   0.0296  u_lane[0].u_distance.partial_sum[15]$_DFF_P_ -> u_lane[0].u_distance.partial_carry[17]$_DFF_P_
+    shift FF setup  0.7759  core_rst_n -> u_sequencer.cycle_report[102]$_SDFFE_PP0P_
+    shift FF hold   0.0188  u_fetch.bank_read[2]$_SDFF_PP0_ -> u_det_bank2.u_macro
+
+Project's own checks on rel2_eco2 (the same make signoff)::
+
+    PASS: 11013 flops in 8 chains shifted 1524 cycles
+    FOURSTATE PASS: control outputs known over 1651 dsp_clk edges, status reply known and as reset
+    FAIL: clock_layers: 59 clock wires off their layers (3 on a scan_clk net, 2 on gate balance links)
+      trunk  wire by layer (um): M2 15.9, M3 4.3, M4 54.3, M5 4753.8, M6 6673.5, M7 9.9
+      leaf   wire by layer (um): M2 10490.0, M3 7955.4, M4 900.9, M5 0.4
+    ok: clock_skew: core_clk slow skew 62.3 ps, dsp_clk slow skew 19.2 ps, core_clk fast 47.2 ps, dsp_clk fast 27.2 ps
+    ok: slvt_share: SLVT is 4.9% of 87284 logic cells
+    ok: outline: utilization 35.5% (cells 11273 um2, macros 9707 um2, core 59161 um2)
+
+The make exited 2 on check-layout (clock_layers). Pending list after this run: one row, clock_layers (own check); no
+row under a sign-off key.
+
+Layout picture: runs/rel2_eco2.png (macros gray, logic blue, clock and hold buffers green, pins red), drawn by
+scripts/layout_dump.tcl and scripts/layout_image.py from rel2_eco2's 6_final.odb.

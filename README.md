@@ -6,48 +6,52 @@ runs DBSCAN (core points, cluster merge by union-find, border points) and return
 frame summary on a second stream. It is one flat block on ASAP7 with ten fakeram macros, clocked at 800 MHz (core_clk)
 with both streams on a 600 MHz asynchronous dsp_clk, and it is meant to be handed to chip integration as a hard macro.
 
-![Routed layout (run release_eco): macros gray, logic blue, clock and hold buffers green, pins red](runs/release_eco.png)
+![Routed layout (run rel2_eco2): macros gray, logic blue, clock and hold buffers green, pins red](runs/rel2_eco2.png)
 
-The picture is the routed database of run release_eco: the cell table unrotated at the west edge with its pins facing east,
+The picture is the routed database of run rel2_eco2: the cell table unrotated at the west edge with its pins facing east,
 the sort list and the four detection banks along the north edge, the union table and moment macros at the north-east
 corner, and the stream pins along the south edge. The die is 346.14 x 174.15 um, fixed at RTL freeze (doc/plan.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (commit e11ee41). `make release` rebuilt every result from the
-committed files in an empty build folder on a new machine (commit c9cf047, 1 h 53 min on 12 threads; runs/release.rst):
-the flow to GDS (release, the same design as route3), its full sign-off run, the timing ECO (release_eco: gate balance
-and hold repair on the sign-off parasitics, the whole block routed again with 0 markers) and the full sign-off run
-signoff-release_eco, recorded in runs/signoff.csv. signoff-release_eco passed every group but slack: hold misses by
-0.5 ps at SS on three scan shift paths and by 2.2 ps at FF on two fakeram inputs, five endpoints that the ECO session had
-held at 10 ps before the re-route; setup is +43.7 ps and every slew pin passes. Its verdict line is FAIL only because
-the pending row for electrical had nothing left to fail; that row is now removed. A second hold round with a 20 ps
-margin (release_eco2) stopped twice before routing (RSZ-0074, then GRT-0116). The clock-layer check still finds 61
-wires off their layers. signoff/pending lists every open item. Earlier runs: runs/route3.rst and runs/route3y.rst.
+The sign-off command passes: `signoff run signoff/sundog_pcc.toml` on run rel2_eco2 ended in **SIGNOFF PASS** (28
+groups passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), recorded in runs/signoff.csv. One of
+the project's own checks, the clock-layer report, is still open (below). The RTL is
+frozen (commit e11ee41). `make release` at commit b75483a rebuilt every result from the committed files in an empty
+build folder (runs/release2.rst): the flow to GDS (rel2, the same design as route3), its full sign-off run, the timing
+ECO with a 20 ps hold margin (rel2_eco: gate balance, 8,137 hold buffers, the whole block routed again with 0 markers)
+and its full sign-off run, which passed every group but one fakeram input 1.4 ps short of hold at FF. A second hold
+round on those sign-off parasitics (rel2_eco2: 82 hold buffers, the whole block routed again with 0 markers, by the
+make eco command that make release now runs as its second round, run by hand at commit eb69283 with the flow and
+flow/eco.tcl of b75483a) closed it: setup +41.0 ps, hold
+at least +18.2 ps in both modes at every corner. The project's own clock-layer check still fails (59 wires off their layers);
+every other own check passes. signoff/pending lists the open item. make release in its present form, with the second
+round, has not yet run from start to end as one command; its steps ran one after another as recorded in
+runs/release2.rst. Earlier runs: runs/release.rst, runs/route3.rst.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Workload frame, clustered scene | at most 40,000 cycles | 26,384 cycles | bench, b479bfe; signoff-r3g |
+| Workload frame, clustered scene | at most 40,000 cycles | 26,384 cycles | bench, b479bfe; signoff-rel2_eco2 |
 | Worst measured frame (one detection per cell; dense scene 25,393) | at most 40,000 cycles | 27,528 cycles | bench, b479bfe |
-| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff-r3g (bench, gatesim) |
-| Line and branch coverage | 90% | passed | signoff-r3g |
-| Mutants caught, all / control | 85% / 70% | passed (29 of 30 / 16 of 20 at 2176a00) | signoff-r3g |
-| Equivalence, synthesized against final netlist | equivalent | passed (scan_en and test_mode held 0) | signoff-r3g |
-| Final netlist against the RTL, register by register | equivalent | passed (8 of 34,142 points on 20,000 random cycles) | signoff-r3g |
-| Setup, func, SS with aged derate and 5% OCV | at least 0 | +43.7 ps | signoff-release_eco, c9cf047 |
-| Hold, func, every corner | at least 0 | -2.2 ps (FF, 2 endpoints), -0.5 ps (SS, 3), open | signoff-release_eco, c9cf047 |
-| Hold, shift mode | at least 0 | -2.2 ps (FF), -0.5 ps (SS), the same endpoints, open | signoff-release_eco, c9cf047 |
-| Transition, data pins | at most 150 ps | passed | signoff-release_eco, c9cf047 |
-| Static IR drop | at most 2% | 1.22% VDD, 1.39% VSS (route2: 0.74%, 0.71%) | signoff-r3g |
-| DRC deck (no class beyond a stock block's) | none | none in 126 of 630 windows | signoff-r3g |
-| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, release_eco |
-| Clock skew per domain (register arrival spread) | 80 ps | 60.4 ps core_clk at SS, dsp_clk 19.2 ps | make check-layout, release_eco |
-| Clock trunks on M5-M7, leaves on M2-M4 (routed) | no segment off | 61 wires off, open | make check-layout, release_eco |
-| SLVT share of cells | at most 25% | 5.4% | make check-layout, release_eco |
-| Utilization | 53% starting figure | 34.5% in the fixed 2:1 outline | make check-layout, release_eco |
-| Detailed route markers, antenna violations | 0 | 0, 0; DRC deck passed | release_eco (router), signoff-release_eco |
-| Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,187 | signoff-r3g (size) |
-| Test command in a fresh clone, bare environment | exit 0 | exit 0 | bash .ci/run, c9cf047 (NUM_CORES=3) |
+| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff-rel2_eco2 (bench, gatesim) |
+| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | signoff-rel2_eco2 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 80% (29 of 30 / 16 of 20) | signoff-rel2_eco2 |
+| Equivalence, synthesized against final netlist | equivalent | passed (scan_en and test_mode held 0) | signoff-rel2_eco2 |
+| Final netlist against the RTL, register by register | equivalent | passed (8 of 34,142 points on 20,000 random cycles) | signoff-rel2_eco2 |
+| Setup, func, SS with aged derate and 5% OCV | at least 0 | +41.0 ps | signoff-rel2_eco2, eb69283 |
+| Hold, func, every corner | at least 0 | +18.2 ps (SS), +29.6 ps (TT), +18.8 ps (FF) | signoff-rel2_eco2, eb69283 |
+| Hold, shift mode | at least 0 | +18.2 ps (SS), +18.8 ps (FF) | signoff-rel2_eco2, eb69283 |
+| Transition, data pins | at most 150 ps | passed | signoff-rel2_eco2, eb69283 |
+| Static IR drop | at most 2% | 1.22% VDD, 1.39% VSS | signoff-rel2_eco2 |
+| DRC deck (no class beyond a stock block's) | none | none in 126 of 630 windows | signoff-rel2_eco2 |
+| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, rel2_eco2 |
+| Clock skew per domain (register arrival spread) | 80 ps | 62.3 ps core_clk at SS, dsp_clk 19.2 ps | make check-layout, rel2_eco2 |
+| Clock trunks on M5-M7, leaves on M2-M4 (routed) | no segment off | 59 wires off, open | make check-layout, rel2_eco2 |
+| SLVT share of cells | at most 25% | 4.9% | make check-layout, rel2_eco2 |
+| Utilization | 53% starting figure | 35.5% in the fixed 2:1 outline | make check-layout, rel2_eco2 |
+| Detailed route markers, antenna violations | 0 | 0, 0; DRC deck passed | rel2_eco2 (router), signoff-rel2_eco2 |
+| Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,187 | signoff-rel2_eco2 (size) |
+| Test command in a fresh clone, bare environment | exit 0 | exit 0 | bash .ci/run, b75483a (NUM_CORES=3) |
 
 ## Layout of the repository
 
@@ -89,8 +93,9 @@ To rebuild every result from the committed files in an empty build folder (sever
     make release
 
 It runs the flow to GDS in the variant `release`, its full sign-off run (whose parasitics the timing ECO reads), the
-timing ECO into `release_eco`, and then the full sign-off run, recorded in runs/signoff.csv, and the project's own
-scripts on the ECO's database.
+timing ECO into `release_eco` (20 ps hold margin) and its full sign-off run, a second hold round on those parasitics
+into `release_eco2`, and then the full sign-off run, recorded in runs/signoff.csv, and the project's own scripts on that
+database. runs/release2.rst records these variants as rel2, rel2_eco and rel2_eco2.
 
 Other targets: `make place`, `make cts`, `make grt`, `make route`, `make finish` (the flow stages, each restarting from
 the first stage whose inputs changed in content; `make cts` also runs the shift-mode step of flow/shift_hold.tcl), `make check-floorplan`, `make scan-sim` and `make scan-sim-final` (shift through all eight chains
@@ -112,13 +117,18 @@ the table above were made by the runs named there; runs/ has their records.
   macro-input hold and 39.3 ps of shift-mode input hold to the sign-off parasitics (route3), which the timing ECO repairs.
 - The tree step balances the clock gates by placement-estimated arrivals, which put u_neighbor_gate's 3,322 flops 58 ps
   early on the sign-off parasitics; the ECO's gate balance mends it (route3y), not the tree step itself.
-- 61 routed clock wires leave their layer range (release_eco); the causes are listed in signoff/pending and runs/route3.rst.
+- 59 routed clock wires leave their layer range (rel2_eco2); the causes are listed in signoff/pending and runs/route3.rst.
 - The timing ECO routes the whole block again (about 55 minutes and 40 GB on 12 threads): a partial re-route stopped
   twice on DRT-1231. Nothing else that needs memory may run beside it; the kernel ended one ECO's routing that ran beside
   a sign-off run.
-- The timing ECO holds hold at its 10 ps margin on the old wires, and routing the whole block again takes up to about
-  12 ps of it (release_eco: five endpoints 0.5 to 2.2 ps short). ECO_HOLD_MARGIN widens the margin, but its one use
-  (release_eco2) stopped before routing on RSZ-0074 and then GRT-0116, not yet understood.
+- The timing ECO's session times the nets that it creates without wires and the nets that it splits with their old
+  sign-off parasitics. With the 10 ps margin five endpoints ended 0.5 to 2.2 ps short once routed (release_eco of
+  c9cf047); with 20 ps one fakeram input held at 20 ps in the session ended 1.4 ps short (rel2_eco). make release
+  therefore runs a second hold round on the first ECO's sign-off parasitics, which costs a further sign-off run and a
+  whole re-route (about 50 minutes). The earlier second rounds of c9cf047 (RSZ-0074, then 7,069 moved cells and
+  GRT-0116) were not understood; at b75483a the same command moved 277 cells and routed cleanly.
+- A second hold round that routed only the changed nets (ECO_ROUTE_SCOPE=changed) left 340 markers between clock
+  wires of the neighbouring flops and the rails (runs/release2.rst); make release routes every net again.
 - make finish re-merges the GDS on every call (ORFS's merge rule has a phony prerequisite), so two make targets that
   both depend on finish must not run at the same time; run them in one make, or with -o finish once it is built.
 - A stage reruns when the content of its inputs changes (scripts/stage_stamps.py): the project files that it reads,
