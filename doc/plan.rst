@@ -364,7 +364,7 @@ the router stopped twice on a pin of an untouched cell whose kept wire met the p
 same session can first balance the clock gates on the sign-off parasitics (ECO_BALANCE_GATES): on route3 the
 u_neighbor_gate subtree arrived 55 ps before the ungated core_clk flops, although the placement estimate had them level.
 The session times the nets that it creates without wires and the nets that it splits with their old parasitics, so
-the full re-route moves hold slack: by up to 12.2 ps at a 10 ps margin (release_eco of c9cf047), and by 21 ps on one
+the full re-route moves hold slack: by up to 12.2 ps at a 10 ps margin (release_eco of c9cf047), and by at least 21 ps on one
 fakeram input at a 20 ps margin (rel2_eco of b75483a). make release therefore runs the ECO with a 20 ps hold margin,
 a full sign-off run, and a second hold-only round on that run's parasitics, in which the new nets are few (82 buffers
 on rel2_eco2, which then passed sign-off with hold at least +18.2 ps; runs/release2.rst).
