@@ -7,7 +7,8 @@ Second rebuild from committed files (runs rel2, signoff-rel2, rel2_eco, signoff-
 12.2 ps. The target builds the variants release and release_eco; this record calls them rel2 and rel2_eco, and their
 sign-off runs signoff-rel2 and signoff-rel2_eco (build/signoff/release and build/signoff/release_eco). The second
 hold round (rel2_eco2) and its sign-off run (signoff-rel2_eco2) were then run by hand with make eco and make signoff;
-make release now runs those steps too, but has not run from start to end in that form. The commands and figures were
+make release now runs those steps too, but has not run from start to end in that form; ``make -n release`` in a fresh
+clone of 09d0811 lists the same make eco settings and sign-off commands as were run by hand. The commands and figures were
 read from the make logs and the stage logs of the runs; logs are not committed.
 
 Flow (rel2)
