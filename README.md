@@ -51,7 +51,7 @@ runs/release2.rst. Earlier runs: runs/release.rst, runs/route3.rst.
 | Utilization | 53% starting figure | 35.5% in the fixed 2:1 outline | make check-layout, rel2_eco2 |
 | Detailed route markers, antenna violations | 0 | 0, 0; DRC deck passed | rel2_eco2 (router), signoff-rel2_eco2 |
 | Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,187 | signoff-rel2_eco2 (size) |
-| Test command in a fresh clone, bare environment | exit 0 | exit 0 | bash .ci/run, b75483a (NUM_CORES=3) |
+| Test command in a fresh clone, bare environment | exit 0 | exit 0 | bash .ci/run, 848693a (NUM_CORES=12, 25 min) |
 
 ## Layout of the repository
 
