@@ -300,10 +300,10 @@ test-check-layout: finish
 	@rm -f $(LAYOUT_WORK)/final.summary.txt $(LAYOUT_WORK)/layout_*
 	@$(LAYOUT_INPUTS) CHECK_DB=$(RESULTS_DIR)/6_final.odb CHECK_SUMMARY=$(LAYOUT_WORK)/final.summary.txt \
 		$(LAYOUT_OPENROAD) scripts/check_layout.tcl >$(LAYOUT_WORK)/final.check.log 2>&1; \
-	[ $$(wc -l <$(LAYOUT_WORK)/final.summary.txt) -eq 4 ] || { echo "FAIL: check_layout gave no summary of 6_final.odb"; exit 1; }
+	[ $$(wc -l <$(LAYOUT_WORK)/final.summary.txt) -eq 5 ] || { echo "FAIL: check_layout gave no summary of 6_final.odb"; exit 1; }
 	@for case in tests/cases/layout_*.tcl; do \
 		name=$$(basename $$case .tcl); \
-		key=$$(echo $$name | sed -n 's/^layout_\(clock_layers\|clock_skew\|slvt_share\|outline\)_.*/\1/p'); \
+		key=$$(echo $$name | sed -n 's/^layout_\(clock_layers\|clock_skew\|slvt_share\|outline\|utilization\)_.*/\1/p'); \
 		[ -n "$$key" ] || { echo "FAIL: $$case names no check"; exit 1; }; \
 		LAYOUT_DB=$(RESULTS_DIR)/6_final.odb BAD_DB=$(LAYOUT_WORK)/$$name.odb \
 			$(LAYOUT_OPENROAD) $$case >$(LAYOUT_WORK)/$$name.make.log 2>&1 || { echo "FAIL: $$case did not run"; exit 1; }; \

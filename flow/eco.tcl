@@ -183,6 +183,9 @@ if {[info exists ::env(ECO_BALANCE_GATES)] && $::env(ECO_BALANCE_GATES)} {
                 error "eco.tcl: no $chain_cell drives [$gate getName]/CLK after insert_buffer"
             }
             $buffer setDoNotTouch 1
+            # The link to the gate is a clock net, routed under the trunk layer range (rel2_eco2
+            # had 2 links routed as signal nets below M5).
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
             lappend balance_buffers $buffer
         }
     }

@@ -3,7 +3,7 @@
 
 set script [file normalize [info script]]
 set failures 0
-set checks {clock_layers clock_skew slvt_share outline}
+set checks {clock_layers clock_skew slvt_share outline utilization}
 set failed [dict create]
 set figures [dict create]
 proc fail {key message} {
@@ -18,8 +18,10 @@ proc pass {key message} {
 # TARGETS
 set die_outline {0 0 346.14 174.15}
 set core_outline {1.08 1.08 345.06 173.07}
-set min_utilization 30.0
-set max_utilization 53.0
+# The specification's utilization is a 53% starting figure; the frozen outline holds the
+# unturned cell table and so stands well below it. The check judges the figure against 53% and
+# fails below it; the miss is listed in signoff/pending with its cause.
+set target_utilization 53.0
 set max_slvt_pct 25.0
 set max_skew 80.0
 set trunk_bottom_layer M5
@@ -562,8 +564,7 @@ proc check_slvt_share {} {
     dict set ::figures slvt_share [format "%.1f%% of %d" $share $logic]
 }
 
-# OUTLINE AND UTILIZATION
-# Spacer cells are left out of the cell area: the fillers, and the decaps that the fill step places.
+# OUTLINE
 proc check_outline {} {
     set core [$::block getCoreArea]
     set die [$::block getDieArea]
@@ -575,6 +576,15 @@ proc check_outline {} {
             pass outline "$what outline $actual"
         }
     }
+    dict set ::figures outline [format "die %s, core %s" \
+        [join [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.2f [um $dbu]}] ,] \
+        [join [lmap dbu [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.2f [um $dbu]}] ,]]
+}
+
+# UTILIZATION
+# Spacer cells are left out of the cell area: the fillers, and the decaps that the fill step places.
+proc check_utilization {} {
+    set core [$::block getCoreArea]
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set cell_area 0.0
     set macro_area 0.0
@@ -590,14 +600,13 @@ proc check_outline {} {
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     set text [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
         $utilization $cell_area $macro_area $core_area]
-    if {$utilization < $::min_utilization || $utilization > $::max_utilization} {
-        fail outline "$text, outside $::min_utilization% to $::max_utilization%"
+    if {$utilization < $::target_utilization} {
+        fail utilization "$text, below the $::target_utilization% starting figure"
     } else {
-        pass outline $text
+        pass utilization $text
     }
-    dict set ::figures outline [format "utilization %.1f%%, die %s, core %s" $utilization \
-        [join [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.2f [um $dbu]}] ,] \
-        [join [lmap dbu [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.2f [um $dbu]}] ,]]
+    dict set ::figures utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+        $utilization $cell_area $macro_area $core_area]
 }
 
 foreach key $checks {

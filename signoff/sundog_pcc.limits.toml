@@ -58,3 +58,9 @@ max = 40000
 [[goal]]
 figure = "bench_max_frame_cycles"
 max = 40000
+
+# OUTLINE
+# Fixed at RTL freeze: a 346.14 x 174.15 um die, the smallest 2:1 die that holds the unrotated cell table.
+[[goal]]
+figure = "die_area_um2"
+max = 60281
