@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed by engineers who had no part in it, working concrete cases through it. Each row gives the failing
-case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named
-by their +test plusarg (tb/sundog_pcc_tb.sv, cases in tests/cases/). Rows R1 to R10 come from the first review of the
-architecture, rows S1 to S5 from a second review of the plan.
+The plan was read against the requirements, and concrete cases were worked through it. Each row gives the failing case,
+its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by
+their +test plusarg (tb/sundog_pcc_tb.sv, cases in tests/cases/). Rows R1 to R10 come from a first pass of this kind
+over the architecture, rows S1 to S5 from a second pass over the plan.
 
 .. list-table::
    :header-rows: 1

@@ -493,3 +493,56 @@ traffic    back-pressure of 30% and 50% on both streams, writes inside frames an
            requests (20 in one frame), a configuration change between two frames of the same detections
 meminit    66 frames of up to 4 detections, run with random macro contents at start
 ========== ==================================================================================================
+
+Mutants
+~~~~~~~
+
+The mutants group of signoff draws 30 mutants over all modules and 20 in control logic. The bench catches 29 of 30
+and 16 of 20, both in the full run signoff-rel2_eco2 and in the function groups alone (``signoff run
+signoff/sundog_pcc.toml --only lock,design,bench,coverage,mutants -j 2``) at commit b0e176f. The five survivors
+below change no output word that doc/interface.rst defines, so a run checked against the model cannot catch them.
+None of them acts in shift mode. Numbers are those of signoff's draw (mutants/mutants.csv).
+
+=== ======================== ================================ =========================================================
+No. Place                    Change                           Why no run catches it
+=== ======================== ================================ =========================================================
+21  pcc_clock_mux.sv:16,     core_clk inverted at pin A1 of   Unobservable at the ports. Every core flop takes the
+    u_core_clock_mux         the AO22 cell                    inverted clock, so the core domain only moves by half a
+                                                              core_clk period against dsp_clk. The two clocks are
+                                                              asynchronous and the core reaches the ports only through
+                                                              synchronizers and the Gray-coded FIFOs. In shift mode the
+                                                              cell passes scan_clk and pin A1 is masked.
+92  sundog_pcc.sv:926,       chip enable of detection bank 3  Unobservable at the ports. The branch holds the write
+    u_det_bank3              stuck at 1 in the label branch   enable at 0, so the bank is also read in cycles without
+                             of the port selection            a request and its contents do not change. The moment
+                                                              accumulator uses bank data two cycles after its own read
+                                                              of that bank, at the same address, and no other unit
+                                                              reads the banks then.
+94  pcc_link_dsp.sv:107,     bit 2 of settle_count + 1        Timing only. The count runs 0, 5, 2, 7, so CLOSING may
+    u_link_dsp.settle_count  inverted                         trust core_flush after three counts instead of seven. The
+                                                              reset synchronizer keeps the count at 0 for the first two
+                                                              dsp_clk edges of CLOSING after a stream reset, so the
+                                                              core_flush sample is still taken at least 5.0 ns after
+                                                              link_request rises, later than the three core_clk cycles
+                                                              (3.75 ns) in which the core answers, and a core_flush
+                                                              left from a cut OPENING cannot be taken for the answer.
+                                                              What changes is the cycle in which det_ready and
+                                                              clu_valid return after a reset, by four dsp_clk cycles
+                                                              either way, which the interface leaves open.
+97  pcc_union_find.sv:589,   at chunk_start lane 1 takes      Equivalent. The chunk-start value of a lane is never
+    u_union.current          current_value instead of its     read. Preload tokens go before every other item and write
+                             query index (the constant that   the parent of each lane's query, lane 0 first. Lane 1's
+                             keeps the second write port off  preload writes four cycles after it is taken, and the
+                             is inverted)                     first union item of the chunk is taken only after the
+                                                              preloads of lanes 2 to 5, so it first reads current
+                                                              three cycles after that write at the earliest.
+102 pcc_config.sv:191,       config_write stuck at 1 in the   Equivalent under the interface. Any word in the head
+    u_config.                enable of the Doppler origin     register with 0x04 in bits 63:56 (a detection with that
+    cfg_origin_doppler                                        power byte, a dropped ORIGIN write, an ignored status or
+                                                              end-of-frame field) loads its bits 47:32 into the Doppler
+                                                              origin. The Doppler cell decides no candidate, neighbor
+                                                              or cluster, the status reply does not carry the origin
+                                                              and the cell-size rule does not use it, so the model gives
+                                                              the same words for any Doppler origin. Only the phase
+                                                              figures of the cycle report may move.
+=== ======================== ================================ =========================================================

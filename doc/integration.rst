@@ -1,0 +1,270 @@
+Sundog-PCC integration notes
+============================
+
+Sundog-PCC is placed in the chip as one hard macro. It is a flat ASAP7 block with ten fakeram macros, its own clock
+trees and scan chains, and a supply mesh up to M9. The chip connects the two dsp_clk streams, three clock pins, two
+resets, the test controls and the M9 supply straps, and it places the block as it was built.
+
+Unless another run is named, the figures here come from run rel2_eco2 and its sign-off run signoff-rel2_eco2, which
+ended in SIGNOFF PASS (runs/release2.rst). The block has 66,187 cells after synthesis and 87,284 logic cells after
+the timing ECOs (make check-layout on rel2_eco2).
+
+Outline and placement
+---------------------
+
+============== =========================================== ==============================================
+Item           Value                                       Source
+============== =========================================== ==============================================
+Die            0 0 346.14 174.15 um                        flow/config.mk, frozen at RTL freeze
+Core           1.08 1.08 345.06 173.07 um                  637 rows of 6,370 sites
+Orientation    R0                                          the only orientation built and checked
+Signal layers  M2 to M7                                    flow/config.mk, signoff limits (top layer M7)
+Clock layers   trunks M5 to M7, leaves M2 to M4            tech/asap7_tightening.tcl
+Supply layers  rails M1 and M2, straps M5 to M9            flow/pdn.tcl
+============== =========================================== ==============================================
+
+- The block routes signals on every layer that the kit's flow routes on (M2 to M7), so chip signals go round it and
+  never over it. M8 and M9 over the block carry only its supply mesh, which the chip grid continues.
+- A turn by 90 degrees would put the M4 and M5 pins and the M8 and M9 straps across their preferred directions, so the
+  block is not turned. The other orientations (MX, MY, R180) keep the layer directions but have not been checked.
+- The pins sit on the kit's tracks in the block's own frame (M4 rows and M5 columns from 0.012 um at a 0.048 um pitch).
+  With the kit's track set-up in the chip, an origin on a multiple of 0.048 um keeps them on the chip's tracks.
+- Cells, macros and grid stay inside the core, 1.08 um from the die edge, and only the signal pins (0.5 um deep) reach
+  the edge. No chip-level keep-out around the block has been derived or checked, so none is recorded here.
+- The north edge has no pins. The cell table stands at the west edge, the bank row along the north edge and the union
+  and moment macros at the north-east corner (runs/rel2_eco2.png).
+
+Pins
+----
+
+flow/io_pins.tcl placed the pins from flow/pin_order.txt in run rel2, and the ECOs of rel2_eco and rel2_eco2 kept them.
+Each pin is a rectangle of the layer's width (0.024 um) by 0.5 um on the die edge. Buses run bit-ascending from the
+first position. Positions are pin centres in um from the die's south-west corner.
+
+====== ===== ============================================== ==================== ==========
+Edge   Layer Pins in order                                  Positions (um)       Pitch (um)
+====== ===== ============================================== ==================== ==========
+South  M5    det_data[0] to det_data[63]                    x 5.004 to 110.844   1.68
+South  M5    det_type[0], det_type[1], det_valid, det_ready x 112.524 to 117.564 1.68
+South  M5    clu_data[0] to clu_data[127]                   x 119.244 to 332.604 1.68
+South  M5    clu_type[0], clu_type[1], clu_valid, clu_ready x 334.284 to 339.324 1.68
+West   M4    core_clk, dsp_clk, scan_clk, test_mode,        y 1.452 to 5.052     0.72
+             core_rst_n, dsp_rst_n
+East   M4    scan_en, scan_in[0] to scan_in[7],             y 8.316 to 79.740    4.464
+             scan_out[0] to scan_out[7]
+====== ===== ============================================== ==================== ==========
+
+The script takes each pitch as the largest multiple of the 0.048 um track pitch that spreads an edge's pins over its
+stretch. The south stretch is the die width less 5 um at each corner. The west stretch lies between the core's corner
+and the cell table's 1 um halo, so all six west pins sit within 5.1 um of the south-west corner, beside the clock muxes.
+The east stretch runs from 5 um above the core's corner to 5 um below the east macro group.
+
+Supplies
+--------
+
+The grid (flow/pdn.tcl) is defined with its M9 straps as the block's pins. VDD and VSS reach the chip on M9 only.
+
+======= ============ ============= =========== ================================================
+Layer   Width (um)   Pitch (um)    Direction   Role
+======= ============ ============= =========== ================================================
+M1, M2  0.018        0.54          rows        cell rails
+M5      0.12         5.4           vertical    straps over the cells and the macros' M4 stripes
+M6      0.288        5.4           horizontal  straps
+M7      0.544        21.6          vertical    straps joining M6 to the top mesh
+M8      1.6          21.6          horizontal  top mesh, offset 2.7 um from the core's south edge
+M9      1.6          21.6          vertical    top mesh and pins, offset 5.4 um from the core's west edge
+======= ============ ============= =========== ================================================
+
+On M8 and M9 the VDD and VSS straps stand 3.8 um apart. Each pair of neighbouring strap layers is joined where they
+cross. The chip grid joins the block on these M9 straps, either by continuing them at the same pitch and offset or by
+coming down onto them from above. The LEF abstract gives the net of each strap.
+
+The static IR limit is 2% of 0.70 V (14 mV) on each rail, shared with the chip grid above the block's M9 pins. The
+block keeps 1.5% (10.5 mV) below its M9 pins (doc/plan.rst), which leaves 0.5% (3.5 mV) to the chip grid down to
+those pins.
+
+============ ========================= ================= ==========================
+Rail         Static IR drop            Block share       Left in the block share
+============ ========================= ================= ==========================
+VDD          1.2157% (8.5 mV)          1.5% (10.5 mV)    0.28% (2.0 mV)
+VSS          1.3873% (9.7 mV)          1.5% (10.5 mV)    0.11% (0.8 mV)
+============ ========================= ================= ==========================
+
+The drops are signoff-rel2_eco2's (ir group), whose power figure was 49.09 mW.
+
+Clocks
+------
+
+================= ============ ====== ================= ================= ===============
+Port              Period (ps)  Mode   Uncertainty (ps)  Skew SS / FF (ps) Insertion delay
+                                      setup / hold
+================= ============ ====== ================= ================= ===============
+core_clk          1,250        func   35 / 8            62.3 / 47.2       not recorded
+dsp_clk           1,666.667    func   50 / 8            19.2 / 27.2       not recorded
+scan_clk          10,000       shift  50 / 8            not recorded      not recorded
+================= ============ ====== ================= ================= ===============
+
+Periods and uncertainties are those of constraints/func.sdc and constraints/shift.sdc. The skew figures are make
+check-layout's on rel2_eco2, as the spread of late register clock arrivals at each corner, against a limit of 80 ps.
+Every SDC limits clock transitions to 75 ps. runs/release2.rst records no insertion delay for rel2_eco2. The last
+recorded arrivals are route3y's, core_clk from 561.8 ps to 622.0 ps at the slow corner.
+
+.. figures from the release run
+
+- Each domain's clock passes a clock mux (pcc_clock_mux, an AO22x2 with an INVx1 on test_mode). u_core_clock_mux and
+  u_dsp_clock_mux pass core_clk and dsp_clk while test_mode is 0 and scan_clk while it is 1.
+- A BUFx4f stands at the scan_clk pin, and a BUFx12f after each mux drives that domain's tree of BUFx12 (LVT)
+  (flow/cts_pre.tcl).
+- In shift mode a chain of BUFx2 (RVT) on the dsp mux's scan_clk input delays the dsp domain to the core domain's mean
+  arrival (flow/shift_hold.tcl). It had 12 stages on route3, whose cells rel2 repeats. In functional mode it clocks
+  nothing.
+- core_clk and dsp_clk are asynchronous, and the block needs no phase relation between them. Its crossings are
+  bounded inside it.
+- Sign-off drives every clock, reset and test_mode pin from a BUFx2_ASAP7_75t_L (signoff/sundog_pcc.toml). The chip's
+  drivers should be no weaker.
+
+Resets
+------
+
+core_rst_n and dsp_rst_n are active low and asynchronous. Each asserts at once in its own domain and is released
+through a two-flop synchronizer (pcc_reset_sync), and it reaches the other domain only through synchronizers. The SDC
+bounds each reset pin's paths to 1,250 ps and drops their hold and removal checks. Either reset may be asserted alone
+at any time.
+
+====================== =================================================================================
+Reset                  Effect at the ports (doc/interface.rst, Resets)
+====================== =================================================================================
+core_rst_n alone       frame in progress aborted with no records and no summary, unsent words, held status
+                       requests and both FIFOs discarded, configuration and counters back to reset values
+dsp_rst_n alone        frame in progress aborted and counted as aborted, unsent words, held status
+                       requests and both FIFOs discarded, configuration and counters kept
+both                   as core_rst_n alone
+====================== =================================================================================
+
+det_ready and clu_valid fall at the first dsp_clk edge after dsp_rst_n falls, or at the third after core_rst_n falls.
+After either reset the core clears its cell table for 2,048 core_clk cycles before it reads the input stream. In scan
+modes test_mode bypasses the synchronizers, and both resets must be held released during shift.
+
+Streams
+-------
+
+Both streams run on dsp_clk and follow the valid/ready rules of doc/interface.rst, section Ports. Word order, the
+effect of back-pressure and the frame budget are in the sections Ordering and Throughput. A frame of 1,024 detections
+takes at most 40,000 core_clk cycles. The bench measured 26,384 on the workload frame (signoff-rel2_eco2) and 27,528
+on the worst frame (bench at b479bfe).
+
+The chip side of each stream port gets 660 ps of the 1,666.667 ps period, with a minimum of 0 ps, each counted from the
+mean arrival of dsp_clk at the block's registers (func.sdc). That mean arrival is the block's dsp_clk insertion delay,
+so the chip's tree should clock the DSP-side flops at that same arrival. Sign-off drives the inputs from a
+BUFx2_ASAP7_75t_L and loads the outputs with 5 fF. Both streams are registered at the block's FIFOs. The flow holds a
+10 ps hold margin (flow/config.mk) because hold across the block's edge reads a few ps worse in flat timing at the
+chip level.
+
+Test
+----
+
+In shift mode test_mode and scan_en are 1, core_clk and dsp_clk are held low, and scan_clk clocks both domains through
+the muxes at up to 100 MHz (constraints/shift.sdc, 10,000 ps). Input and output delays of 3,000 ps (30% of the period)
+on scan_in, scan_en, scan_out and the quiet stream ports are left to the tester, counted from the mean scan_clk
+arrival. In signoff-rel2_eco2 shift hold was +18.2 ps at SS and +18.8 ps at FF, and shift setup +404.4 ps at SS.
+Capture mode is outside the requirement and its timing is not signed off. In functional mode test_mode, scan_en,
+scan_clk and scan_in are held low, and scan_out has no receiver.
+
+- Eight chains run from scan_in[k] to scan_out[k]. Chains 0 to 6 hold core_clk flops and chain 7 holds dsp_clk flops.
+- rel2_eco2 has 11,013 scan flops in the eight chains (make scan-sim-final, PASS). Its longest chain has 1,492 flops,
+  since the shift simulation ran 1,524 cycles, which is the longest chain plus 32 (scripts/scan_shift_sim.py). The
+  lengths of the single chains are not recorded in runs/. The plan's 7 x 1,496 and 571 flops were trial-scan's.
+- flow/scan_stitch.tcl stitches each domain after global placement in serpentine order (bands of ten rows, west to east
+  in even bands and east to west in odd ones) and cuts it into chains of equal length. No chain ends on a
+  synchronizer's first stage. The 4 reset synchronizer flops and the 20 clock gates are on no chain.
+- Every link inverts, because SDFH has only QN. scan_out[k] gives scan_in[k] delayed by the chain length, inverted when
+  that length is odd.
+- The chain list is scan_chains.txt in the variant's flow results (build/flow/results/asap7/sundog_pcc/<variant>/). It
+  is written by flow/scan_stitch.tcl and copied into each ECO variant by make eco. It has one line a flop in shift
+  order with the columns chain, domain, position, instance and inverted (its parity against scan_in).
+  scripts/scan_shift_sim.py shifts the final netlist against it.
+
+Aging set-up
+------------
+
+The block is closed under an aging and OCV set-up in constraints/derate.tcl. Every SDC sources it, and the role is
+chosen per corner by SIGNOFF_ROLE (slow, typical or fast). The fakeram instances, whose views are typical only, get a
+further 10% both ways.
+
+========= ========== ========== ===== =========== =============== ==========================================
+Role      Data late  Clock late Early Nets        fakeram         Corner and use
+                                      late/early  late / early
+========= ========== ========== ===== =========== =============== ==========================================
+slow      1.113      1.113      0.95  1.05 / 0.95 1.2243 / 0.855  SS 0.63 V 100 C, setup
+typical   1.05       1.05       0.95  1.05 / 0.95 1.155 / 0.855   TT 0.70 V 25 C
+fast      1.05       1.0815     0.95  1.05 / 0.95 1.155 / 0.855   FF 0.77 V 0 C, hold
+envelope  1.113      1.113      0.95  1.05 / 0.95 1.2243 / 0.855  flow only, SS and FF in one session
+========= ========== ========== ===== =========== =============== ==========================================
+
+The slow factor is 1.05 of OCV times 1.06 of aging, and the fast clock factor 1.05 times 1.03. Corner voltages and
+temperatures are those of the kit's Liberty headers.
+
+- In each corner's timing session, set SIGNOFF_ROLE and source constraints/derate.tcl after the clocks are defined.
+  The file stops when no fakeram library cell is loaded.
+- At chip level the block comes as its Liberty views, which already carry these factors. The chip applies the global
+  factors to its own cells and sets the block's library cell to 1.0, as derate.tcl does per cell for the fakerams.
+
+Views
+-----
+
+``make views`` writes the views of a variant into build/views/<variant>/. No run of it is recorded in runs/ yet.
+
+====================== ===============================================================================
+View                   What it stands for
+====================== ===============================================================================
+GDS                    final layout with the kit's cells merged. The ten fakeram macros are empty
+                       cells, since the kit has no fakeram layout.
+LEF abstract           outline, signal pins, M9 supply pins and obstructions
+Liberty, aged slow     SS 0.63 V 100 C, slow role (1.113 late, fakeram +10%), timed on the SS sign-off
+                       parasitics, for setup
+Liberty, fast hold     FF 0.77 V 0 C, fast role (clock cells 1.0815 late), timed on the FF sign-off
+                       parasitics, for hold
+Netlist                final Verilog, with and without physical-only cells (taps and fillers)
+SPEF                   sign-off extraction of the slow (SS) and fast (FF) corners
+SDC                    one per mode (func, shift), from constraints/ with derate.tcl
+Pin order              flow/pin_order.txt
+Technology set-up      tech/make_platform.tcl with tech/asap7_tightening.tcl (150 ps Liberty
+                       max_transition, clock layers, derate file)
+====================== ===============================================================================
+
+func.sdc and shift.sdc source constraints/derate.tcl and the installed sign-off tool's sdc.tcl (at_mean_arrival),
+which gives the mean clock arrival that the port delays count from. A chip-level session needs both files.
+
+Estimates from the typical-only fakeram views
+---------------------------------------------
+
+The kit's fakeram macros have one typical Liberty view and no layout. These figures rest on them and are estimates:
+
+- The timing of every path to or from a macro pin at SS and FF, taken from the typical tables with the extra 10%. This
+  includes the worst func hold at FF, +18.8 ps into u_det_bank2.u_macro (signoff-rel2_eco2), the 50 ps library hold of
+  every macro input, and the 218 ps clock-to-output, which becomes 267 ps with the derates (doc/plan.rst).
+- The macros' power, set at 1.2 mW for each 256x64 and 2.0 mW for the 2048x39 (signoff/sundog_pcc.limits.toml), and
+  with it the power figure (49.09 mW) and the static IR drops of signoff-rel2_eco2.
+- The macros' geometry. DRC, LVS and the layout checks judge them by their abstracts.
+
+Known weaknesses
+----------------
+
+- 59 routed clock wires leave their layer ranges (make check-layout on rel2_eco2). Trunk wire runs 15.9 um on M2,
+  4.3 um on M3 and 54.3 um on M4, and leaf wire 0.4 um on M5. Three of the wires are on a scan_clk net and two on the
+  gate balance links. Sign-off passes, but the project's clock-layer check fails and stays in signoff/pending. The
+  flow of b0e176f classes scan_clk nets and the balance links as clock nets, and no run has measured it yet.
+- Utilization is 35.5% (make check-layout on rel2_eco2) against the 53% starting figure. A turned cell table has no pin
+  access with the kit's abstract, so it stands unturned, and the 2:1 core that holds it is the frozen outline.
+- Hold repair adds many buffers. On route3, whose cells rel2 repeats, the flow inserted 7,995 at the tree, 372 in the
+  shift step and 258 at global route, most of them on fakeram inputs. The ECO of rel2_eco added 8,137, most on scan
+  shift paths, and rel2_eco2 added 82. The cell area grew from 10,659 um2 (signoff-r3) to 11,273 um2
+  (signoff-rel2_eco2). The count comes from the flow's single envelope derate for SS and FF, the 50 ps hold of every
+  fakeram input and the ECO's 20 ps margin. Hold is +18.2 ps at worst.
+- The clock gates are balanced in the ECO, not by the tree step, which balances by placement estimates. On sign-off
+  parasitics those estimates put u_neighbor_gate's 3,322 flops 58 ps early (route3y). The ECO of rel2_eco added 9 x
+  BUFx2 (RVT) on the gate clocks, timed on signoff-rel2's parasitics. Without that step route3x had 103.3 ps of
+  core_clk skew at SS, and with it route3y had 60.2 ps. The skew figures above rely on it.
+- The sign-off DRC deck ran on 126 of the die's 630 windows (signoff-rel2_eco2).
+- make release in its present form, with the second hold round, has not run from start to end as one command. Its
+  steps ran one after another (runs/release2.rst).

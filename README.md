@@ -59,7 +59,7 @@ runs/release2.rst. Earlier runs: runs/release.rst, runs/route3.rst.
 |---|---|
 | doc/plan.rst | the specification: units, memories, phases, clocking, budgets, floorplan |
 | doc/interface.rst | what is seen at the ports and registers, enough to verify from |
-| doc/design_review.rst | review findings, their fixes and the runs that cover them |
+| doc/design_review.rst | failing cases worked through the plan, their fixes and the runs that cover them |
 | rtl/ | the SystemVerilog RTL, one module per file; top sundog_pcc |
 | tb/ | the self-checking testbench and the project's macro models |
 | model/ | the Python reference model and the generator of tests/cases/ |
@@ -110,8 +110,9 @@ the table above were made by the runs named there; runs/ has their records.
 ## Known weaknesses
 
 - Five mutants survive the bench (clock mux polarity, an idle chip enable of a detection bank, a settle counter in the
-  stream link, the union-find's per-lane preload constant and the Doppler origin's write enable). Each changes no word
-  at the ports under the specification; the reasons are in the mutant record of the commit that added the last cases.
+  stream link, the chunk-start write of one union-find lane and the Doppler origin's write enable). Each changes no
+  word at the ports under the specification. doc/plan.rst (Verification, Mutants) gives the place, the change and the
+  reason of each.
 - The flow times both corners in one session with the worse derate of the two, so hold repair is pessimistic at the fast
   corner and adds about 8,000 buffers, most of them on fakeram inputs; its placement-based estimate still left 11.8 ps of
   macro-input hold and 39.3 ps of shift-mode input hold to the sign-off parasitics (route3), which the timing ECO repairs.
