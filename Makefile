@@ -154,7 +154,8 @@ eco: platform
 # and its full sign-off run; a second hold round on those parasitics into $(RELEASE_VARIANT)_eco2
 # (hold only, every net routed again: with only the changed nets routed again, the router left
 # 340 markers between clock wires and the rails on b75483a's run); then the full sign-off run, recorded
-# (--record), and the project's own scripts on that database. The first two sign-off runs are
+# (--record), and the project's own scripts on that database. An ECO variant has no stage stamps,
+# so its sign-off runs are made with -o finish. The first two sign-off runs are
 # expected to fail on the misses that the next ECO repairs, so their verdicts do not stop the
 # target; their parasitics must exist. The second round exists because the first round's session
 # times its thousands of new nets without wires (flow/eco.tcl, the likely cause): on the run of
@@ -171,7 +172,7 @@ release: platform
 	-$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)
 	test -s build/signoff/$(RELEASE_VARIANT)/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)/parasitics/FF.spef
 	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
-	-$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)_eco
+	-$(MAKE) --no-print-directory -o finish signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)_eco
 	test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/FF.spef
 	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT)_eco ECO_VARIANT=$(RELEASE_VARIANT)_eco2 ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
 		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS=hold

@@ -51,8 +51,12 @@ next steps are:
 - Read the router's own guide coverage (``detailed_route -output_guide_coverage``) for the clock nets, to see whether
   it leaves the M6 guide because the M6 straps (0.288 um, a VDD and VSS pair every 5.4 um at 0.513 um offset,
   flow/pdn.tcl) cover the tracks that the step needs.
-- Route the trunk nets in a detailed-route pass of their own with ``-bottom_routing_layer M5``, pins reached by via
-  stacks, before the rest of the nets, so that no signal wire competes for their M6 steps.
+- Route the trunk nets in a detailed-route pass of their own, before the rest of the nets, so that no signal wire
+  competes for their M6 steps. A first try on rel2_eco2's database (its 35 trunk nets with misses unrouted, the rest
+  kept, ``set_routing_layers -signal M5-M7 -clock M5-M7``, then ``detailed_route`` on 3 threads) does not serve as it
+  stands: the router then reaches no M1 pin (``[ERROR DRT-0255] Maze Route cannot find path of net
+  clknet_5_29__leaf_clk_regs``) and took 34 GB. The pass needs the pin layers in its range and the trunk layers in
+  the guides alone.
 - Move the M6 strap offset or pitch clear of the trunk steps if the coverage report shows the straps as the cause,
   and judge the grid again with sign-off's ir and drc groups.
 
