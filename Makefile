@@ -28,7 +28,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: all ci release platform synth floorplan place cts grt route finish signoff signoff-run scan-sim-final eco eco-supply check-floorplan tests test-platform test-check-floorplan \
 	floorplan-image clean-flow check-cases test-model function early test-guards fourstate test-fourstate scan-sim test-scan-sim \
-	check-layout test-check-layout
+	check-layout test-check-layout views views-commit check-views check-lef-view check-liberty-views test-views
 
 all: place check-floorplan
 
@@ -117,6 +117,106 @@ scan-sim-final: finish
 	$(PYTHON_EXE) scripts/scan_shift_sim.py --chains $(SCAN_CHAINS) --database $(RESULTS_DIR)/6_final.odb \
 		--work $(SCAN_WORK)/final
 
+# VIEWS
+# The hand-off views of the final database of FLOW_VARIANT, in build/views/$(FLOW_VARIANT)/, from
+# the sign-off parasitics of its last full run. VIEWS_RESULTS, VIEWS_SPEF, VIEWS_VARS and
+# VIEWS_PLATFORM may point at another build; only the views folder is written. Each Liberty view
+# is written in an openroad session of its own, with one corner loaded.
+VIEWS_RESULTS  ?= $(RESULTS_DIR)
+VIEWS_SPEF     ?= $(CURDIR)/build/signoff/$(FLOW_VARIANT)/parasitics
+VIEWS_VARS     ?= $(OBJECTS_DIR)/vars.tcl
+VIEWS_PLATFORM ?= $(PLATFORM_DIR)
+VIEWS_DIR      := $(CURDIR)/build/views/$(FLOW_VARIANT)
+VIEWS_OPENROAD := openroad -no_init -threads 2 -exit
+VIEWS_STA      := sta -no_init -no_splash -threads 2 -exit
+VIEWS_INPUTS    = VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb FLOW_VARS=$(VIEWS_VARS) PYTHON_EXE=$(PYTHON_EXE)
+
+views:
+	@for file in $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.gds $(VIEWS_SPEF)/SS.spef $(VIEWS_SPEF)/FF.spef \
+		$(VIEWS_VARS) $(VIEWS_PLATFORM)/derate.tcl $(VIEWS_PLATFORM)/config.mk; do \
+		test -s $$file || { echo "views: $$file is missing"; exit 1; }; \
+	done
+	@cmp -s $(VIEWS_PLATFORM)/derate.tcl constraints/derate.tcl || \
+		{ echo "views: the run's platform has another derate file than constraints/derate.tcl"; exit 1; }
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/spef $(VIEWS_DIR)/constraints $(VIEWS_DIR)/tech
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/sundog_pcc.gds
+	$(VIEWS_INPUTS) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) scripts/write_views.tcl
+	$(VIEWS_INPUTS) VIEWS_PIN_ORDER=$(VIEWS_DIR)/pin_order.txt PIN_ORDER_FILE=flow/pin_order.txt \
+		$(VIEWS_OPENROAD) scripts/write_pin_order.tcl
+	$(VIEWS_INPUTS) VIEWS_CORNER=slow VIEWS_SPEF=$(VIEWS_SPEF)/SS.spef VIEWS_DIR=$(VIEWS_DIR) \
+		$(VIEWS_OPENROAD) scripts/write_liberty_view.tcl
+	$(VIEWS_INPUTS) VIEWS_CORNER=fast VIEWS_SPEF=$(VIEWS_SPEF)/FF.spef VIEWS_DIR=$(VIEWS_DIR) \
+		$(VIEWS_OPENROAD) scripts/write_liberty_view.tcl
+	cp $(VIEWS_SPEF)/SS.spef $(VIEWS_SPEF)/FF.spef $(VIEWS_DIR)/spef/
+	cp constraints/func.sdc constraints/shift.sdc constraints/derate.tcl $(VIEWS_DIR)/constraints/
+	cp tech/make_platform.tcl tech/asap7_tightening.tcl $(VIEWS_DIR)/tech/
+	cp $(VIEWS_PLATFORM)/derate.tcl $(VIEWS_DIR)/tech/platform_derate.tcl
+	grep -E '^export (MIN|MAX)_(CLK_)?(LEAF_)?ROUTING_LAYER ' $(VIEWS_PLATFORM)/config.mk >$(VIEWS_DIR)/tech/platform_layers.mk
+	@echo "views: wrote $(VIEWS_DIR)"
+
+# The LEF and the two Liberty views are committed under views/, once both checks pass on them.
+views-commit: check-views
+	mkdir -p views
+	cp $(VIEWS_DIR)/sundog_pcc.lef $(VIEWS_DIR)/sundog_pcc_SS.lib $(VIEWS_DIR)/sundog_pcc_FF.lib views/
+
+# VIEW CHECKS
+# The LEF against the database and flow/pin_order.txt; each Liberty view, in a one-instance
+# wrapper, against the block's own port timing at its corner.
+VIEWS_CHECK := $(VIEWS_DIR)/check
+
+check-views: check-lef-view check-liberty-views
+
+check-lef-view:
+	$(VIEWS_INPUTS) CHECK_LEF=$(VIEWS_DIR)/sundog_pcc.lef CHECK_PIN_ORDER=$(VIEWS_DIR)/pin_order.txt \
+		PIN_ORDER_FILE=flow/pin_order.txt $(VIEWS_OPENROAD) scripts/check_lef_view.tcl
+
+check-liberty-views:
+	@mkdir -p $(VIEWS_CHECK)
+	@for pair in slow:SS fast:FF; do \
+		corner=$${pair%:*}; tag=$${pair#*:}; \
+		$(VIEWS_INPUTS) CHECK_SIDE=block VIEWS_CORNER=$$corner VIEWS_SPEF=$(VIEWS_SPEF)/$$tag.spef \
+			CHECK_FIGURES=$(VIEWS_CHECK)/block_$$tag.txt $(VIEWS_OPENROAD) scripts/check_liberty_view.tcl \
+			>$(VIEWS_CHECK)/block_$$tag.log 2>&1 || { tail -3 $(VIEWS_CHECK)/block_$$tag.log; exit 1; }; \
+		$(VIEWS_INPUTS) CHECK_SIDE=view VIEWS_CORNER=$$corner CHECK_LIB=$(VIEWS_DIR)/sundog_pcc_$$tag.lib \
+			CHECK_NETLIST=$(VIEWS_DIR)/sundog_pcc.v CHECK_FIGURES=$(VIEWS_CHECK)/block_$$tag.txt \
+			CHECK_WORK=$(VIEWS_CHECK)/view_$$tag $(VIEWS_STA) scripts/check_liberty_view.tcl \
+			>$(VIEWS_CHECK)/view_$$tag.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|liberty check|LIBERTY VIEW)' $(VIEWS_CHECK)/view_$$tag.log | tail -12; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+# Each bad copy of a view must make its check fail. A LEF case names in its file name the part
+# of the check that must refuse it, a Liberty case the corner of the view that it damages.
+test-views: check-views
+	@mkdir -p $(VIEWS_CHECK)/cases
+	@for case in tests/cases/views_lef_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		key=$$(echo $$name | sed -n 's/^views_lef_\(outline\|pins\|obstructions\|pin_order\)_.*/\1/p' | tr _ ' '); \
+		[ -n "$$key" ] || { echo "FAIL: $$case names no part of the LEF check"; exit 1; }; \
+		tclsh $$case $(VIEWS_DIR)/sundog_pcc.lef $(VIEWS_CHECK)/cases/$$name.lef || { echo "FAIL: $$case did not run"; exit 1; }; \
+		if $(VIEWS_INPUTS) CHECK_LEF=$(VIEWS_CHECK)/cases/$$name.lef CHECK_PIN_ORDER=$(VIEWS_DIR)/pin_order.txt \
+			PIN_ORDER_FILE=flow/pin_order.txt $(VIEWS_OPENROAD) scripts/check_lef_view.tcl >$(VIEWS_CHECK)/cases/$$name.log 2>&1; then \
+			echo "FAIL: check_lef_view passed $$case"; exit 1; \
+		fi; \
+		grep -q "^FAIL: $$key:" $(VIEWS_CHECK)/cases/$$name.log || { echo "FAIL: check_lef_view refused $$case, but not on $$key"; exit 1; }; \
+		echo "ok: check_lef_view refused $$case: $$(grep -m1 "^FAIL: $$key:" $(VIEWS_CHECK)/cases/$$name.log)"; \
+	done
+	@for case in tests/cases/views_liberty_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		tag=$$(echo $$name | sed -n 's/^views_liberty_\(SS\|FF\)_.*/\1/p'); \
+		[ -n "$$tag" ] || { echo "FAIL: $$case names no corner"; exit 1; }; \
+		corner=$$([ $$tag = SS ] && echo slow || echo fast); \
+		tclsh $$case $(VIEWS_DIR)/sundog_pcc_$$tag.lib $(VIEWS_CHECK)/cases/$$name.lib || { echo "FAIL: $$case did not run"; exit 1; }; \
+		if $(VIEWS_INPUTS) CHECK_SIDE=view VIEWS_CORNER=$$corner CHECK_LIB=$(VIEWS_CHECK)/cases/$$name.lib \
+			CHECK_NETLIST=$(VIEWS_DIR)/sundog_pcc.v CHECK_FIGURES=$(VIEWS_CHECK)/block_$$tag.txt \
+			CHECK_WORK=$(VIEWS_CHECK)/cases/$$name $(VIEWS_STA) scripts/check_liberty_view.tcl >$(VIEWS_CHECK)/cases/$$name.log 2>&1; then \
+			echo "FAIL: check_liberty_view passed $$case"; exit 1; \
+		fi; \
+		grep -q "^LIBERTY VIEW $$tag FAIL" $(VIEWS_CHECK)/cases/$$name.log || { echo "FAIL: $$case did not run"; exit 1; }; \
+		echo "ok: check_liberty_view refused $$case: $$(grep -m1 '^FAIL' $(VIEWS_CHECK)/cases/$$name.log)"; \
+	done
+
 # TIMING ECO
 # flow/eco.tcl repairs the routed database of ECO_SOURCE with the sign-off parasitics of its
 # last full run, in the modes ECO_MODES, into the variant ECO_VARIANT, whose final report and
@@ -154,7 +254,8 @@ eco: platform
 # and its full sign-off run; a second hold round on those parasitics into $(RELEASE_VARIANT)_eco2
 # (hold only, every net routed again: with only the changed nets routed again, the router left
 # 340 markers between clock wires and the rails on b75483a's run); then the full sign-off run, recorded
-# (--record), and the project's own scripts on that database. An ECO variant has no stage stamps,
+# (--record) after the hand-off views are written (the sign-off run compares the committed views
+# with them), and the project's own scripts and view checks on that database. An ECO variant has no stage stamps,
 # so its sign-off runs are made with -o finish. The first two sign-off runs are
 # expected to fail on the misses that the next ECO repairs, so their verdicts do not stop the
 # target; their parasitics must exist. The second round exists because the first round's session
@@ -176,7 +277,8 @@ release: platform
 	test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/FF.spef
 	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT)_eco ECO_VARIANT=$(RELEASE_VARIANT)_eco2 ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
 		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS=hold
-	$(MAKE) --no-print-directory -k -o finish signoff FLOW_VARIANT=$(RELEASE_VARIANT)_eco2 SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RELEASE_VARIANT)_eco2
+	$(MAKE) --no-print-directory -k -o finish signoff check-views FLOW_VARIANT=$(RELEASE_VARIANT)_eco2 SIGNOFF_FLAGS=--record
 
 # SUPPLY ECO
 # flow/eco_supply.tcl ties loose supply pins of ECO_SOURCE's final database, with no change to
