@@ -294,7 +294,14 @@ eco-supply:
 # CONTINUOUS INTEGRATION
 # Sign-off's quick groups, the flow through placement held to the floorplan targets, and the
 # early sign-off of constraints and taps on the placed database.
-ci: check-cases test-model function fourstate place check-floorplan scan-sim tests early
+# The function groups and the four-state run need no flow, so they run beside synthesis and
+# placement. The two targets that write ORFS's vars files run alone.
+ci:
+	$(MAKE) --no-print-directory check-cases test-model
+	$(MAKE) --no-print-directory -j3 function fourstate place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory test-check-floorplan
+	$(MAKE) --no-print-directory -j4 scan-sim early test-platform test-guards test-fourstate test-scan-sim test-stage-stamps
 
 check-cases:
 	python3 model/make_cases.py --check
