@@ -212,28 +212,37 @@ temperatures are those of the kit's Liberty headers.
 Views
 -----
 
-``make views`` writes the views of a variant into build/views/<variant>/. No run of it is recorded in runs/ yet.
+``make views FLOW_VARIANT=release_eco2`` writes the views of the signed-off database into build/views/release_eco2/,
+and ``make check-views`` checks them. The LEF and both Liberty views of release 1.0 are committed under views/.
+doc/plan.rst (Hand-off views) gives how they are written and the 5 ps tolerance of the Liberty check.
 
-====================== ===============================================================================
-View                   What it stands for
-====================== ===============================================================================
-GDS                    final layout with the kit's cells merged. The ten fakeram macros are empty
-                       cells, since the kit has no fakeram layout.
-LEF abstract           outline, signal pins, M9 supply pins and obstructions
-Liberty, aged slow     SS 0.63 V 100 C, slow role (1.113 late, fakeram +10%), timed on the SS sign-off
-                       parasitics, for setup
-Liberty, fast hold     FF 0.77 V 0 C, fast role (clock cells 1.0815 late), timed on the FF sign-off
-                       parasitics, for hold
-Netlist                final Verilog, with and without physical-only cells (taps and fillers)
-SPEF                   sign-off extraction of the slow (SS) and fast (FF) corners
-SDC                    one per mode (func, shift), from constraints/ with derate.tcl
-Pin order              flow/pin_order.txt
-Technology set-up      tech/make_platform.tcl with tech/asap7_tightening.tcl (150 ps Liberty
-                       max_transition, clock layers, derate file)
-====================== ===============================================================================
+============================ ========================================================================================
+View                         What it stands for
+============================ ========================================================================================
+sundog_pcc.gds               final layout with the kit's cells merged; the ten fakeram macros are empty cells, since
+                             the kit has no fakeram layout
+sundog_pcc.lef               outline, 225 signal pins, VDD and VSS as 16 M9 straps each, obstructions on M1 to M8
+sundog_pcc_SS.lib            SS 0.63 V 100 C, slow role (1.113 late, fakeram 1.2243), SS sign-off parasitics, setup
+sundog_pcc_FF.lib            FF 0.77 V 0 C, fast role (clock cells 1.0815 late), FF sign-off parasitics, hold; its
+                             clock-to-output tables take the early clock arrival
+sundog_pcc.v                 logic netlist, for timing and simulation
+sundog_pcc.pg.v              netlist with supply ports, taps, fillers and decaps, for chip LVS
+spef/SS.spef, spef/FF.spef   the sign-off extraction of each corner
+constraints/                 func.sdc, shift.sdc and derate.tcl as signed off
+pin_order.txt                edge, layer, order and position of every pin, from the database
+tech/                        the technology set-up script, its tightening settings, the run's derate file and
+                             routing layers
+============================ ========================================================================================
 
-func.sdc and shift.sdc source constraints/derate.tcl and the installed sign-off tool's sdc.tcl (at_mean_arrival),
-which gives the mean clock arrival that the port delays count from. A chip-level session needs both files.
+- The Liberty views carry the block's derates in their delays. The chip applies its own factors to its cells and
+  leaves the block's library cell at 1.0.
+- The views were written from an SDC without driving cells or output loads. The chip's drivers and loads come on top.
+- The models keep core_clk to clu_data arcs. They are the output FIFO's storage rows, written on core_clk and read on
+  dsp_clk only after the write pointer has passed a synchronizer, which constraints/func.sdc bounds to 1,250 ps
+  without clock latency. The chip should treat core_clk and dsp_clk as asynchronous, so that these arcs are not timed
+  as a core_clk launch into a dsp_clk capture.
+- func.sdc and shift.sdc source constraints/derate.tcl and the installed sign-off tool's sdc.tcl (at_mean_arrival),
+  which gives the mean clock arrival that the port delays count from. A chip-level session needs both files.
 
 Estimates from the typical-only fakeram views
 ---------------------------------------------

@@ -416,7 +416,10 @@ Core            1.08 1.08 345.06 173.07               637 rows of 6,370 sites, 3
 
 At the 53% starting figure, the placed netlist (about 9,800 um2 of cells with scan and 9,707 um2 of macros) would give
 a 2:1 core of about 271 x 136 um. That core is lower than the unturned cell table (166.6 um), so the frozen outline is
-the smallest 2:1 core that holds it, at about 33% utilization after placement.
+the smallest 2:1 core that holds it, at about 33% utilization after placement. We keep the outline as frozen. make
+check-layout judges utilization against 53% and fails, and the miss stands in signoff/pending with its cause. 53% would
+need a 1.24:1 outline, or a portrait 2:1 outline whose long edges run north-south and so leave no west corner for the
+stream pins to count from.
 
 Power
 -----
@@ -427,6 +430,56 @@ grid joins. Each pair of neighbouring strap layers is joined where they cross, w
 kit's deck needs (flow/pdn.tcl). A first grid joined M5 straight to M8; its via stacks drew M6 and M7 landing pads as
 wide as the M8 strap, and the deck found 230 M6 width and 24 V7 enclosure markers on route2. The layer-by-layer grid
 passed the deck on a floorplan-only layout (run pdn1, runs/route3.rst) and on route3. M7 also carries signals and clock trunks.
+
+Clock wiring
+------------
+
+Trunk nets route on M5 to M7 and leaf nets on M2 to M4, and make check-layout reads every routed wire of the nets
+reached from the three clock ports. A trunk meets a buffer's M1 pin through a via stack, which needs no wire on M2 to
+M4 beyond the landing pad of each via. M5 runs north-south across the pin, so the trunk can drop from the M5 track above
+it. If that track is taken, the next is one M5 pitch (48 nm) away and the step to it on M4 is 48 nm long. A legal pin
+link therefore stays within about 0.1 um of its pin. The check counts a trunk wire below M5 as pin access only within
+1 um of a pin of its own net, which is wider than that and still a little under two gcells (0.57 um), so it does not
+pass a link that runs out of the pin's gcell. runs/clock_layers.rst records where the remaining wires are.
+
+Hand-off views
+--------------
+
+make views writes the views of the signed-off database into build/views/VARIANT/, and the LEF and both Liberty views
+are committed under views/.
+
+================== ==================================================================================================
+View               Content
+================== ==================================================================================================
+GDS                the flow's final stream, fakerams as empty cells
+LEF                outline, signal pins, VDD and VSS as the 16 M9 straps each, obstructions on M1 to M8
+Liberty SS         SS 0.63 V 100 C, slow role (1.113 late, fakeram 1.2243), SS sign-off parasitics, for setup
+Liberty FF         FF 0.77 V 0 C, fast role (clock cells 1.0815 late), FF sign-off parasitics, for hold
+Netlist            logic netlist (sundog_pcc.v) and one with supplies, taps and fillers for chip LVS (sundog_pcc.pg.v)
+SPEF, SDC          the sign-off extraction of SS and FF; func.sdc, shift.sdc and derate.tcl as signed off
+Pin order          every pin's edge, layer, order and position from the database, checked against flow/pin_order.txt
+Technology set-up  tech/make_platform.tcl, tech/asap7_tightening.tcl and the run's derate file and routing layers
+================== ==================================================================================================
+
+Each Liberty view is written in an openroad session of its own with one corner loaded, since with several corners the
+fast view takes the slow clock-to-output. write_timing_model leaves out the SDC's derates, so the script scales an SDF
+of the derated delays, reads it back and then writes the model. The view's SDC has no driving cell and no output load,
+because the model would count them into every arc and the chip's own drivers and loads come on top. Each input gets
+instead the transition that its BUFx2 driver gave in the signed-off timing. The fast view's clock-to-output tables take
+the early clock arrival.
+
+make check-views times each view in a one-instance wrapper with the sign-off drivers and loads and compares setup and
+hold slack at every stream port and the output arrivals with the block's own timing at that corner. The tolerance is
+5 ps, made up as follows at SS, the worst corner:
+
+- Baking the derates into the SDF: at most 0.5 ps optimistic (2.0 ps pessimistic), bounded by the writer's own check.
+- The 5 fF output load at the library's underated slope: about 1.6 ps early on the BUFx2 output buffers.
+- The load placed at its driver, ahead of the port wire's resistance: up to about 1.5 ps.
+- The wrapper's input driver sees the port wire as one capacitance: 1.3 ps on rel2_eco2 and 4.0 ps on rel3, measured
+  rather than derived.
+
+Outputs thus stay within 3.6 ps and inputs within 4.5 ps. The LEF check compares the abstract's outline, pins, layers
+and supply pins with the database and the pin order with flow/pin_order.txt.
 
 Verification
 ------------
