@@ -15,7 +15,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Yosys's abc can hang with a long TMPDIR.
 export TMPDIR := /tmp
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS's own makefile is not safe in parallel: under make -j, floorplan's SDC rule was missed.
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
