@@ -27,6 +27,9 @@ release_eco c9cf047  timing ECO    +44 (11) 0        -2 (11)  -          0     2
 rel2        b75483a  GDS           +44 (12) 0        -12 (12) 0          0     20,366       release2.rst
 rel2_eco    b75483a  timing ECO    +42 (13) 0        -1 (13)  -          0     20,960       release2.rst
 rel2_eco2   eb69283  hold ECO      +41 (14) 0        +18 (14) -          0     20,980       release2.rst
+rel3        4bb156b  GDS           +43 (15) 0        -12 (15) 0          0     20,366       release3.rst
+rel3_eco    4bb156b  timing ECO    +41 (16) 0        -1 (16)  -          0     20,959       release3.rst
+rel3_eco2   4bb156b  hold ECO      +43 (17) 0        +18 (17) -          0     20,979       release3.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -74,5 +77,17 @@ cell area (11,253 um2) plus the macros.
 flow/eco.tcl of b75483a; judged by the full sign-off run signoff-rel2_eco2: SIGNOFF PASS. Hold is the worst of both
 modes and all corners (+18.2 ps at SS; +18.8 ps at FF). Area is the sign-off's cell area (11,273 um2) plus the macros.
 
+(15) make release at b0e176f from an empty build folder, then again at 4bb156b with the flow stages kept (variant
+release): the flow's own result, judged by signoff-rel3. Hold is at FF, func mode; shift-mode hold at SS was -37.8 ps.
+The scan_clk nets are routed as clock nets; otherwise the same cells as rel2.
+
+(16) make release at 4bb156b, variant release_eco (9 gate balance and 8,123 hold buffers), judged by signoff-rel3_eco:
+hold -1.4 ps at FF on the same fakeram input as rel2_eco, every other group passed. Area is the sign-off's cell area
+(11,252 um2) plus the macros.
+
+(17) make release at 4bb156b, variant release_eco2 (98 hold buffers, every net routed again), judged by
+signoff-rel3_eco2: SIGNOFF PASS. Hold is the worst of both modes and all corners (+17.5 ps at SS; +19.5 ps at FF).
+Area is the sign-off's cell area (11,272 um2) plus the macros. This is release 1.0.
+
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
-run signoff-rel2_eco2, the last run with --record.
+run signoff-rel3_eco2, the last run with --record.

@@ -45,6 +45,24 @@ the global router's log shows 14 such nets::
     global_route_pre: 14 scan_clk nets classed as clock nets: scan_clk, scan_clk_buffered19444, shift_balance_0_out27444, ...
     clock layers: 315 trunk nets on M5-M7, 1119 leaf nets on M2-M4
 
+make check-layout on the release database rel3_eco2 (make release at 4bb156b, runs/release3.rst) still finds 58
+wires off their layers, none of them on a scan_clk net. The same script classes them::
+
+    clock_layer_guides:  17 wires,  39.35 um: trunk, partly within its guides on M4
+    clock_layer_guides:   3 wires,   5.85 um: trunk, partly within its guides on M2
+    clock_layer_guides:  31 wires,  16.50 um: trunk, no guide on M4
+    clock_layer_guides:   4 wires,   0.44 um: leaf, no guide on M5
+    clock_layer_guides:   2 wires,   0.63 um: trunk, no guide on M3
+    clock_layer_guides:   1 wires,   2.85 um: trunk, partly within its guides on M3
+
+======================== ========= ====== ============================================================
+Run                      Wires off Scan   Wire off layer (um)
+======================== ========= ====== ============================================================
+rel2_eco2                59        6      trunk M2 15.9, M3 4.3, M4 54.3; leaf M5 0.4
+rel3 (flow)              56        0      trunk M2 5.3, M3 2.9, M4 51.4; leaf M5 0.5
+rel3_eco2                58        0      trunk M2 5.9, M3 3.5, M4 55.8; leaf M5 0.4
+======================== ========= ====== ============================================================
+
 The other two classes are the detailed router's choice, against guides that are correct. They are not fixed yet. The
 next steps are:
 
