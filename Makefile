@@ -133,6 +133,7 @@ VIEWS_STA      := sta -no_init -no_splash -threads 2 -exit
 VIEWS_INPUTS    = VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb FLOW_VARS=$(VIEWS_VARS) PYTHON_EXE=$(PYTHON_EXE)
 
 views:
+	$(ORFS) vars
 	@for file in $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.gds $(VIEWS_SPEF)/SS.spef $(VIEWS_SPEF)/FF.spef \
 		$(VIEWS_VARS) $(VIEWS_PLATFORM)/derate.tcl $(VIEWS_PLATFORM)/config.mk; do \
 		test -s $$file || { echo "views: $$file is missing"; exit 1; }; \
@@ -255,8 +256,10 @@ eco: platform
 # and its full sign-off run; a second hold round on those parasitics into $(RELEASE_VARIANT)_eco2
 # (hold only, every net routed again: with only the changed nets routed again, the router left
 # 340 markers between clock wires and the rails on b75483a's run); then the full sign-off run, recorded
-# (--record) after the hand-off views are written (the sign-off run compares the committed views
-# with them), and the project's own scripts and view checks on that database. An ECO variant has no stage stamps,
+# (--record) after the hand-off views are written, and the project's own scripts and view checks on
+# that database. The Liberty views need sign-off parasitics and the recorded run compares the
+# committed views with the built ones, so a first sign-off run of the last variant gives the
+# parasitics (its verdict fails on the views still missing) before the views are written. An ECO variant has no stage stamps,
 # so its sign-off runs are made with -o finish. The first two sign-off runs are
 # expected to fail on the misses that the next ECO repairs, so their verdicts do not stop the
 # target; their parasitics must exist. The second round exists because the first round's session
@@ -278,6 +281,7 @@ release: platform
 	test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/FF.spef
 	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT)_eco ECO_VARIANT=$(RELEASE_VARIANT)_eco2 ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
 		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS=hold
+	-$(MAKE) --no-print-directory -o finish signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)_eco2
 	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RELEASE_VARIANT)_eco2
 	$(MAKE) --no-print-directory -k -o finish signoff check-views FLOW_VARIANT=$(RELEASE_VARIANT)_eco2 SIGNOFF_FLAGS=--record
 

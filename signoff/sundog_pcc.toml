@@ -124,3 +124,17 @@ reason = "Gray-coded FIFO pointers, one bit changing at a time; each side's flus
 scheme = "qualified"
 from = ["u_det_fifo.g_row[*].row_data", "u_clu_fifo.g_row[*].row_data"]
 reason = "FIFO words, read only from rows that the synchronised write pointer has passed"
+
+# HAND-OFF VIEWS
+# Committed from make views on release 1.0 (rel3_eco2); make release writes them before its recorded run.
+[[rebuilt]]
+committed = "views/sundog_pcc.lef"
+built = "build/views/$variant/sundog_pcc.lef"
+
+[[rebuilt]]
+committed = "views/sundog_pcc_SS.lib"
+built = "build/views/$variant/sundog_pcc_SS.lib"
+
+[[rebuilt]]
+committed = "views/sundog_pcc_FF.lib"
+built = "build/views/$variant/sundog_pcc_FF.lib"
