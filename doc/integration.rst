@@ -5,9 +5,9 @@ Sundog-PCC is placed in the chip as one hard macro. It is a flat ASAP7 block wit
 trees and scan chains, and a supply mesh up to M9. The chip connects the two dsp_clk streams, three clock pins, two
 resets, the test controls and the M9 supply straps, and it places the block as it was built.
 
-Unless another run is named, the figures here come from run rel2_eco2 and its sign-off run signoff-rel2_eco2, which
-ended in SIGNOFF PASS (runs/release2.rst). The block has 66,187 cells after synthesis and 87,284 logic cells after
-the timing ECOs (make check-layout on rel2_eco2).
+Unless another run is named, the figures here come from release 1.0, run rel3_eco2, and its sign-off run
+signoff-rel3_eco2, which ended in SIGNOFF PASS (runs/release3.rst). The block has 66,187 cells after synthesis and
+87,266 logic cells after the timing ECOs (make check-layout on rel3_eco2).
 
 Outline and placement
 ---------------------
@@ -32,12 +32,12 @@ Supply layers  rails M1 and M2, straps M5 to M9            flow/pdn.tcl
 - Cells, macros and grid stay inside the core, 1.08 um from the die edge, and only the signal pins (0.5 um deep) reach
   the edge. No chip-level keep-out around the block has been derived or checked, so none is recorded here.
 - The north edge has no pins. The cell table stands at the west edge, the bank row along the north edge and the union
-  and moment macros at the north-east corner (runs/rel2_eco2.png).
+  and moment macros at the north-east corner (runs/rel3_eco2.png).
 
 Pins
 ----
 
-flow/io_pins.tcl placed the pins from flow/pin_order.txt in run rel2, and the ECOs of rel2_eco and rel2_eco2 kept them.
+flow/io_pins.tcl placed the pins from flow/pin_order.txt in run rel3, and the ECOs of rel3_eco and rel3_eco2 kept them.
 Each pin is a rectangle of the layer's width (0.024 um) by 0.5 um on the die edge. Buses run bit-ascending from the
 first position. Positions are pin centres in um from the die's south-west corner.
 
@@ -90,7 +90,7 @@ VDD          1.2157% (8.5 mV)          1.5% (10.5 mV)    0.28% (2.0 mV)
 VSS          1.3873% (9.7 mV)          1.5% (10.5 mV)    0.11% (0.8 mV)
 ============ ========================= ================= ==========================
 
-The drops are signoff-rel2_eco2's (ir group), whose power figure was 49.09 mW.
+The drops are signoff-rel3_eco2's (ir group), whose power figure was 49.09 mW.
 
 Clocks
 ------
@@ -99,24 +99,22 @@ Clocks
 Port              Period (ps)  Mode   Uncertainty (ps)  Skew SS / FF (ps) Insertion delay
                                       setup / hold
 ================= ============ ====== ================= ================= ===============
-core_clk          1,250        func   35 / 8            62.3 / 47.2       not recorded
-dsp_clk           1,666.667    func   50 / 8            19.2 / 27.2       not recorded
-scan_clk          10,000       shift  50 / 8            not recorded      not recorded
+core_clk          1,250        func   35 / 8            62.2 / 46.9       533.8 / 317.7
+dsp_clk           1,666.667    func   50 / 8            19.2 / 27.5       259.2 / 151.4
+scan_clk          10,000       shift  50 / 8            not measured      551.5 / 325.5
 ================= ============ ====== ================= ================= ===============
 
-Periods and uncertainties are those of constraints/func.sdc and constraints/shift.sdc. The skew figures are make
-check-layout's on rel2_eco2, as the spread of late register clock arrivals at each corner, against a limit of 80 ps.
-Every SDC limits clock transitions to 75 ps. runs/release2.rst records no insertion delay for rel2_eco2. The last
-recorded arrivals are route3y's, core_clk from 561.8 ps to 622.0 ps at the slow corner.
-
-.. figures from the release run
+Periods and uncertainties are those of constraints/func.sdc and constraints/shift.sdc. The skew figures (SS / FF, ps)
+are make check-layout's on rel3_eco2, as the spread of late register clock arrivals at each corner, against a limit of
+80 ps. The insertion delay (SS / FF, ps) is sign-off's mean clock arrival at the registers in signoff-rel3_eco2, which
+is also the reference that the stream budgets count from. Every SDC limits clock transitions to 75 ps.
 
 - Each domain's clock passes a clock mux (pcc_clock_mux, an AO22x2 with an INVx1 on test_mode). u_core_clock_mux and
   u_dsp_clock_mux pass core_clk and dsp_clk while test_mode is 0 and scan_clk while it is 1.
 - A BUFx4f stands at the scan_clk pin, and a BUFx12f after each mux drives that domain's tree of BUFx12 (LVT)
   (flow/cts_pre.tcl).
 - In shift mode a chain of BUFx2 (RVT) on the dsp mux's scan_clk input delays the dsp domain to the core domain's mean
-  arrival (flow/shift_hold.tcl). It had 12 stages on route3, whose cells rel2 repeats. In functional mode it clocks
+  arrival (flow/shift_hold.tcl). It had 12 stages on route3, whose cells rel3 repeats apart from the scan clock routing. In functional mode it clocks
   nothing.
 - core_clk and dsp_clk are asynchronous, and the block needs no phase relation between them. Its crossings are
   bounded inside it.
@@ -150,7 +148,7 @@ Streams
 
 Both streams run on dsp_clk and follow the valid/ready rules of doc/interface.rst, section Ports. Word order, the
 effect of back-pressure and the frame budget are in the sections Ordering and Throughput. A frame of 1,024 detections
-takes at most 40,000 core_clk cycles. The bench measured 26,384 on the workload frame (signoff-rel2_eco2) and 27,528
+takes at most 40,000 core_clk cycles. The bench measured 26,384 on the workload frame (signoff-rel3_eco2) and 27,528
 on the worst frame (bench at b479bfe).
 
 The chip side of each stream port gets 660 ps of the 1,666.667 ps period, with a minimum of 0 ps, each counted from the
@@ -166,14 +164,13 @@ Test
 In shift mode test_mode and scan_en are 1, core_clk and dsp_clk are held low, and scan_clk clocks both domains through
 the muxes at up to 100 MHz (constraints/shift.sdc, 10,000 ps). Input and output delays of 3,000 ps (30% of the period)
 on scan_in, scan_en, scan_out and the quiet stream ports are left to the tester, counted from the mean scan_clk
-arrival. In signoff-rel2_eco2 shift hold was +18.2 ps at SS and +18.8 ps at FF, and shift setup +404.4 ps at SS.
+arrival. In signoff-rel3_eco2 shift hold was +17.5 ps at SS and +19.5 ps at FF, and shift setup +406.9 ps at SS.
 Capture mode is outside the requirement and its timing is not signed off. In functional mode test_mode, scan_en,
 scan_clk and scan_in are held low, and scan_out has no receiver.
 
 - Eight chains run from scan_in[k] to scan_out[k]. Chains 0 to 6 hold core_clk flops and chain 7 holds dsp_clk flops.
-- rel2_eco2 has 11,013 scan flops in the eight chains (make scan-sim-final, PASS). Its longest chain has 1,492 flops,
-  since the shift simulation ran 1,524 cycles, which is the longest chain plus 32 (scripts/scan_shift_sim.py). The
-  lengths of the single chains are not recorded in runs/. The plan's 7 x 1,496 and 571 flops were trial-scan's.
+- rel3_eco2 has 11,013 scan flops in the eight chains (make scan-sim-final, PASS, 1,524 shift cycles). Chains 0 and 3
+  hold 1,491 flops, chains 1, 2, 4, 5 and 6 hold 1,492 and chain 7 holds 571 (its scan_chains.txt).
 - flow/scan_stitch.tcl stitches each domain after global placement in serpentine order (bands of ten rows, west to east
   in even bands and east to west in odd ones) and cuts it into chains of equal length. No chain ends on a
   synchronizer's first stage. The 4 reset synchronizer flops and the 20 clock gates are on no chain.
@@ -250,30 +247,26 @@ Estimates from the typical-only fakeram views
 The kit's fakeram macros have one typical Liberty view and no layout. These figures rest on them and are estimates:
 
 - The timing of every path to or from a macro pin at SS and FF, taken from the typical tables with the extra 10%. This
-  includes the worst func hold at FF, +18.8 ps into u_det_bank2.u_macro (signoff-rel2_eco2), the 50 ps library hold of
+  includes the worst func hold at FF, +19.5 ps (signoff-rel3_eco2), the 50 ps library hold of
   every macro input, and the 218 ps clock-to-output, which becomes 267 ps with the derates (doc/plan.rst).
 - The macros' power, set at 1.2 mW for each 256x64 and 2.0 mW for the 2048x39 (signoff/sundog_pcc.limits.toml), and
-  with it the power figure (49.09 mW) and the static IR drops of signoff-rel2_eco2.
+  with it the power figure (49.09 mW) and the static IR drops of signoff-rel3_eco2.
 - The macros' geometry. DRC, LVS and the layout checks judge them by their abstracts.
 
 Known weaknesses
 ----------------
 
-- 59 routed clock wires leave their layer ranges (make check-layout on rel2_eco2). Trunk wire runs 15.9 um on M2,
-  4.3 um on M3 and 54.3 um on M4, and leaf wire 0.4 um on M5. Three of the wires are on a scan_clk net and two on the
-  gate balance links. Sign-off passes, but the project's clock-layer check fails and stays in signoff/pending. The
-  flow of b0e176f classes scan_clk nets and the balance links as clock nets, and no run has measured it yet.
-- Utilization is 35.5% (make check-layout on rel2_eco2) against the 53% starting figure. A turned cell table has no pin
+- 58 routed clock wires leave their layer ranges (make check-layout on rel3_eco2): trunk wire 5.9 um on M2, 3.5 um on
+  M3 and 55.8 um on M4, and leaf wire 0.4 um on M5. The detailed router leaves the trunks' M5 and M6 guides for short
+  M4 steps and for links that run out of a pin's gcell (runs/clock_layers.rst). Sign-off passes, but the project's
+  clock-layer check fails and stays in signoff/pending.
+- Utilization is 35.5% (make check-layout on rel3_eco2) against the 53% starting figure. A turned cell table has no pin
   access with the kit's abstract, so it stands unturned, and the 2:1 core that holds it is the frozen outline.
-- Hold repair adds many buffers. On route3, whose cells rel2 repeats, the flow inserted 7,995 at the tree, 372 in the
-  shift step and 258 at global route, most of them on fakeram inputs. The ECO of rel2_eco added 8,137, most on scan
-  shift paths, and rel2_eco2 added 82. The cell area grew from 10,659 um2 (signoff-r3) to 11,273 um2
-  (signoff-rel2_eco2). The count comes from the flow's single envelope derate for SS and FF, the 50 ps hold of every
-  fakeram input and the ECO's 20 ps margin. Hold is +18.2 ps at worst.
+- Hold repair adds many buffers. In rel3 the flow inserted 7,995 at the tree, 372 in the shift step and 258 at global
+  route, most of them on fakeram inputs. The ECO of rel3_eco added 8,123, most on scan shift paths, and rel3_eco2 added
+  98. The cell area grew from 10,659 um2 (signoff-rel3) to 11,272 um2 (signoff-rel3_eco2). Hold is +17.5 ps at worst.
 - The clock gates are balanced in the ECO, not by the tree step, which balances by placement estimates. On sign-off
-  parasitics those estimates put u_neighbor_gate's 3,322 flops 58 ps early (route3y). The ECO of rel2_eco added 9 x
-  BUFx2 (RVT) on the gate clocks, timed on signoff-rel2's parasitics. Without that step route3x had 103.3 ps of
-  core_clk skew at SS, and with it route3y had 60.2 ps. The skew figures above rely on it.
-- The sign-off DRC deck ran on 126 of the die's 630 windows (signoff-rel2_eco2).
-- make release in its present form, with the second hold round, has not run from start to end as one command. Its
-  steps ran one after another (runs/release2.rst).
+  parasitics those estimates put u_neighbor_gate's 3,322 flops 58 ps early (route3y). The ECO of rel3_eco added 9 x
+  BUFx2 (RVT) on the gate clocks; before it, make check-layout found 103.1 ps of core_clk skew at SS on rel3, and
+  after both rounds 62.2 ps on rel3_eco2. The skew figures above rely on it.
+- Sign-off's clock slew at TT is 59.1 ps against its 60 ps limit (signoff-rel3_eco2).
