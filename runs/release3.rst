@@ -132,6 +132,29 @@ In the same make call, at 4bb156b:
 The hand-off views were written afterwards from this database with ``make views FLOW_VARIANT=release_eco2`` at a later
 commit, whose view scripts 4bb156b does not have; make release now writes them before its recorded sign-off run.
 
+Arrivals by clock gate
+----------------------
+
+scripts/gate_arrivals.tcl times each database at the slow corner on its own sign-off parasitics (func.sdc) and prints
+the mean clock arrival of each gate's registers against its domain's ungated flops. Before is rel3 on signoff-rel3's
+SS parasitics (the view that the ECO balanced on), after is rel3_eco2 on signoff-rel3_eco2's.
+
+======================================= ========= ================ ================
+Gate                                    Registers Before, ps       After, ps
+======================================= ========= ================ ================
+core_clk ungated flops (mean)           3,338     582.2            582.2
+u_neighbor_gate                         3,322     -57.8            +4.9
+u_moment_gate                           793       -28.1            +3.3
+u_emit_gate                             451       -38.4            -3.9
+u_union_gate                            1,500     +4.0             +4.2
+u_clu_fifo row gates 0 to 7             130 each  -28.1 to +3.4    -1.9 to +6.0
+dsp_clk ungated flops (mean)            45        285.7            286.1
+u_det_fifo row gates 0 to 7             66 each   -35.2 to +1.7    -3.5 to +2.9
+======================================= ========= ================ ================
+
+The ECO's 9 balance stages bring every gate within 6 ps of its domain. The tree stage itself still leaves
+u_neighbor_gate 57.8 ps early, so the fix has not moved into the tree stage.
+
 Hold buffers, area and power
 ----------------------------
 
@@ -153,7 +176,6 @@ been tried.
 What was not done
 -----------------
 
-- The clock gate balance is still done in the ECO, not in the tree stage. The arrivals by gate after it were not
-  measured one by one; sign-off's skew (59.0 ps) and make check-layout's (62.2 ps at SS) are the figures after it.
+- The clock gate balance is still done in the ECO, not in the tree stage.
 - The clock-layer misses of the detailed router are diagnosed (runs/clock_layers.rst) but not fixed.
 - No other variant of the flow was run in this session.
