@@ -173,6 +173,17 @@ why the 20 ps margin still needs the second round. Giving the new and split nets
 route before hold is judged, and ordering the chains so that a flop's next scan input shares its leaf buffer, have not
 been tried.
 
+Release run of the sign-off command
+-----------------------------------
+
+``signoff run signoff/sundog_pcc.toml -D variant=release_eco2 --release -j 12`` ran on rel3_eco2 in the main checkout
+at commit 57eb068 (03:46 to 04:12), with the committed views under [[rebuilt]]::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS sundog_pcc: 30 passed; not applicable: frozen, antenna, levels, faults
+
 What was not done
 -----------------
 

@@ -25,7 +25,10 @@ in this checkout on the same limits file. The hand-off views were written from r
 
 The project's own scripts pass on rel3_eco2 except two, which stand in signoff/pending with figure and cause, so the
 block is not fully closed: the clock-layer report finds 58 clock wires off their layers (runs/clock_layers.rst), and
-utilization is 35.5% against the 53% starting figure, which the frozen outline cannot reach. {RELEASE}
+utilization is 35.5% against the 53% starting figure, which the frozen outline cannot reach. `signoff run
+signoff/sundog_pcc.toml -D variant=release_eco2 --release` on rel3_eco2 at commit 57eb068 also ended in **SIGNOFF
+PASS** (30 passed, lock, rebuilt and record among them; not applicable: frozen, antenna, levels, faults). The release
+bars do not read the project's own pending rows, so the two open items above stand beside that verdict.
 
 
 | Target | Limit | Measured | Run |
