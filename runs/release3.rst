@@ -129,8 +129,11 @@ In the same make call, at 4bb156b:
   passes (4.9%), outline passes; clock_layers fails with 58 wires (runs/clock_layers.rst) and utilization fails at
   35.5% against 53%. Both stand in signoff/pending. The make target therefore ended with an error, as written.
 
-The hand-off views were written afterwards from this database with ``make views FLOW_VARIANT=release_eco2`` at a later
-commit, whose view scripts 4bb156b does not have; make release now writes them before its recorded sign-off run.
+The hand-off views were written afterwards from this database with ``make views FLOW_VARIANT=release_eco2`` at commit
+4a61666, whose view scripts 4bb156b does not have, and committed at 57eb068. ``make test-views`` there passed both
+checks (LEF equal to the database and the pin order; Liberty within 3.11 ps at SS and 1.30 ps at FF of the block's own
+port timing, tolerance 5 ps) and refused all nine bad cases. make release now writes the views before its recorded
+sign-off run.
 
 Arrivals by clock gate
 ----------------------

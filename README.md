@@ -21,7 +21,7 @@ unchanged in content, and running every later step again. Its recorded sign-off 
 SIGNOFF PASS** (27 groups passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record), in both
 modes at every corner; runs/signoff.csv holds its figures. The lock group is not applicable in the worktree and passed
 in this checkout on the same limits file. The hand-off views were written from rel3_eco2 by `make views` at commit
-57eb068 and are committed under views/, and `signoff run --only rebuilt,lock` passed on them.
+4a61666 and are committed under views/ (57eb068), and `signoff run --only rebuilt,lock` passed on them.
 
 The project's own scripts pass on rel3_eco2 except two, which stand in signoff/pending with figure and cause, so the
 block is not fully closed: the clock-layer report finds 58 clock wires off their layers (runs/clock_layers.rst), and
