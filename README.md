@@ -14,7 +14,7 @@ along the north edge, the union table and moment macros at the north-east corner
 edge. The die is 346.14 x 174.15 um, fixed at RTL freeze.
 
 ## Status
-Release 1.0 is the database rel3_eco2, built by `make release NUM_CORES=12` at commit 4bb156b in a fresh worktree
+Release 1.0 (tag v1.0) is the database rel3_eco2, built by `make release NUM_CORES=12` at commit 4bb156b in a fresh worktree
 (runs/release3.rst). The command ran from an empty build folder at b0e176f and stopped after the first ECO on a make
 rule that 4bb156b fixes; it then ran again at 4bb156b as one command, keeping the flow stages, whose inputs were
 unchanged in content, and running every later step again. Its recorded sign-off run **signoff-rel3_eco2 ended in
@@ -52,7 +52,7 @@ bars do not read the project's own pending rows, so the two open items above sta
 | Utilization | 53% starting figure | 35.5%, open (frozen 2:1 outline) | make check-layout, rel3_eco2 |
 | Liberty views against the block's port timing | within 5 ps | 3.11 ps (SS), 1.30 ps (FF) | make check-views, rel3_eco2 |
 | Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,187 | signoff-rel3_eco2 (size) |
-| Test command in a fresh clone, bare environment | exit 0, about 20 min | {CI} | bash .ci/run |
+| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 1,303 s (NUM_CORES=12) | bash .ci/run in a fresh clone of b6e02ae, env -i, empty HOME |
 
 ## Commands
 
