@@ -27,7 +27,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: all ci release platform synth floorplan place cts grt route finish signoff signoff-run scan-sim-final eco eco-supply check-floorplan tests test-platform test-check-floorplan \
+.PHONY: all ci release release-final clock-eco platform synth floorplan place cts grt route finish signoff signoff-run scan-sim-final eco eco-supply check-floorplan tests test-platform test-check-floorplan \
 	floorplan-image clean-flow check-cases test-model function early test-guards fourstate test-fourstate scan-sim test-scan-sim \
 	check-layout test-check-layout views views-commit check-views check-lef-view check-liberty-views test-views
 
@@ -249,28 +249,62 @@ eco: platform
 	done
 	$(ECO_ORFS) do-6_report do-gds
 
+# CLOCK-LAYER ECO
+# flow/clock_layers.tcl routes again, alone and under hard layers, the clock nets that the router
+# left off their layers (trunks below M5 beyond 1 um of their pins, leaves above M4) on the routed
+# database of ECO_SOURCE, into the variant ECO_VARIANT: two trunk passes, a leaf pass and a clean
+# pass (signal nets in the passes' markers routed again), each an openroad session of its own,
+# since the router keeps the blockages and layer range of its first call in a session. The clean
+# pass fails unless every clock net is on its layers and the router leaves no marker. The final
+# report and GDS follow, as after the timing ECO.
+CLOCK_ECO_REPORTS = $(BUILD_DIR)/reports/asap7/sundog_pcc/$(ECO_VARIANT)
+CLOCK_ECO_LOGS    = $(BUILD_DIR)/logs/asap7/sundog_pcc/$(ECO_VARIANT)
+CLOCK_ECO_PASS    = CLOCK_REPORT=$(CLOCK_ECO_REPORTS)/clock_$(1).rpt CLOCK_PASS=$(2) \
+	CLOCK_IN=$(3) CLOCK_OUT=$(ECO_RESULTS)/6_1_clock_$(1).odb \
+	$(OPENROAD) $(ECO_RESULTS)/clock_layers.tcl >$(CLOCK_ECO_LOGS)/clock_$(1).log 2>&1 \
+	|| { tail -20 $(CLOCK_ECO_LOGS)/clock_$(1).log; exit 1; }; grep '^clock_layers:' $(CLOCK_ECO_LOGS)/clock_$(1).log
+
+clock-eco: platform
+	mkdir -p $(ECO_RESULTS) $(CLOCK_ECO_REPORTS) $(CLOCK_ECO_LOGS)
+	cp flow/clock_layers.tcl flow/clock_route.tcl $(ECO_RESULTS)/
+	$(call CLOCK_ECO_PASS,trunk1,trunk,$(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/6_final.odb)
+	$(call CLOCK_ECO_PASS,trunk2,trunk,$(ECO_RESULTS)/6_1_clock_trunk1.odb)
+	$(call CLOCK_ECO_PASS,leaf,leaf,$(ECO_RESULTS)/6_1_clock_trunk2.odb)
+	CLOCK_MARKERS='$(foreach pass,trunk1 trunk2 leaf,$(CLOCK_ECO_REPORTS)/clock_$(pass).rpt)' \
+		$(call CLOCK_ECO_PASS,clean,clean,$(ECO_RESULTS)/6_1_clock_leaf.odb)
+	cp $(ECO_RESULTS)/6_1_clock_clean.odb $(ECO_RESULTS)/6_1_fill.odb
+	for file in 1_2_yosys.v scan_chains.txt 6_final.sdc; do \
+		cp $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/$$file $(ECO_RESULTS)/; \
+	done
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) do-6_report do-gds
+
 # RELEASE
 # Every result from committed files, in an empty build folder: the flow to GDS in the variant
 # RELEASE_VARIANT and its full sign-off run, whose parasitics the timing ECO reads; the ECO into
 # $(RELEASE_VARIANT)_eco (gate balance, hold and setup in both modes, every net routed again)
 # and its full sign-off run; a second hold round on those parasitics into $(RELEASE_VARIANT)_eco2
 # (hold only, every net routed again: with only the changed nets routed again, the router left
-# 340 markers between clock wires and the rails on b75483a's run); then the full sign-off run, recorded
-# (--record) after the hand-off views are written, and the project's own scripts and view checks on
-# that database. The Liberty views need sign-off parasitics and the recorded run compares the
-# committed views with the built ones, so a first sign-off run of the last variant gives the
-# parasitics (its verdict fails on the views still missing) before the views are written. An ECO variant has no stage stamps,
-# so its sign-off runs are made with -o finish. The first two sign-off runs are
-# expected to fail on the misses that the next ECO repairs, so their verdicts do not stop the
-# target; their parasitics must exist. The second round exists because the first round's session
-# times its thousands of new nets without wires (flow/eco.tcl, the likely cause): on the run of
-# b75483a one fakeram input that it had held at 20 ps missed by 1.4 ps once routed, and a session
-# on the routed parasitics saw -2.1 ps there (runs/release2.rst).
+# 340 markers between clock wires and the rails on b75483a's run); then release-final.
+# An ECO variant has no stage stamps, so its sign-off runs are made with -o finish. The first
+# two sign-off runs are expected to fail on the misses that the next ECO repairs, so their
+# verdicts do not stop the target; their parasitics must exist. The second round exists because
+# the first round's session times its thousands of new nets without wires (flow/eco.tcl, the
+# likely cause): on the run of b75483a one fakeram input that it had held at 20 ps missed by
+# 1.4 ps once routed, and a session on the routed parasitics saw -2.1 ps there (runs/release2.rst).
 # The ECO holds hold slack at RELEASE_HOLD_MARGIN ps (not the flow's 10 ps): on the make release
 # run of c9cf047 the ECO session held every endpoint at +10.0 ps on the old wires, and after the
 # full re-route signoff-release_eco found -2.2 ps at FF (u_det_bank0.u_macro/wd_in[41]), a move of
 # 12.2 ps; 20 ps leaves 7.8 ps above the largest move seen.
+#
+# release-final: the clock-layer ECO on $(RELEASE_VARIANT)_eco2 into $(RELEASE_FINAL), then the
+# full sign-off run, recorded (--record) after the hand-off views are written, and the project's
+# own scripts and view checks on that database. The Liberty views need sign-off parasitics and
+# the recorded run compares the committed views with the built ones, so a first sign-off run of
+# the final variant gives the parasitics (its verdict fails on the views still missing) before
+# the views are written. It is a target of its own so that a run can restart from it.
 RELEASE_VARIANT ?= release
+RELEASE_FINAL   ?= $(RELEASE_VARIANT)_clk
 RELEASE_HOLD_MARGIN ?= 20
 
 release: platform
@@ -281,9 +315,13 @@ release: platform
 	test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/FF.spef
 	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT)_eco ECO_VARIANT=$(RELEASE_VARIANT)_eco2 ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
 		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS=hold
-	-$(MAKE) --no-print-directory -o finish signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)_eco2
-	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RELEASE_VARIANT)_eco2
-	$(MAKE) --no-print-directory -k -o finish signoff check-views FLOW_VARIANT=$(RELEASE_VARIANT)_eco2 SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory release-final
+
+release-final: platform
+	$(MAKE) --no-print-directory clock-eco ECO_SOURCE=$(RELEASE_VARIANT)_eco2 ECO_VARIANT=$(RELEASE_FINAL)
+	-$(MAKE) --no-print-directory -o finish signoff-run FLOW_VARIANT=$(RELEASE_FINAL)
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RELEASE_FINAL)
+	$(MAKE) --no-print-directory -k -o finish signoff check-views FLOW_VARIANT=$(RELEASE_FINAL) SIGNOFF_FLAGS=--record
 
 # SUPPLY ECO
 # flow/eco_supply.tcl ties loose supply pins of ECO_SOURCE's final database, with no change to

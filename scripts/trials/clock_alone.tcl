@@ -4,10 +4,10 @@
 #   TRIAL_DB=.../release/5_1_grt.odb TRIAL_OUT=clock_alone.odb TRIAL_NETS=clock|trunk TRIAL_WINDOW=0|0.45 \
 #       openroad -no_init -threads 8 -exit scripts/trials/clock_alone.tcl
 # TRIAL_NETS=clock routes trunk and leaf nets together without blockages (TRIAL_WINDOW=0);
-# TRIAL_NETS=trunk routes the trunk nets under clock_preroute.tcl's M2-M4 blockages with
+# TRIAL_NETS=trunk routes the trunk nets under flow/clock_route.tcl's M2-M4 blockages with
 # pin windows of TRIAL_WINDOW um. The result is judged with make check-layout's script
 # (CHECK_PARASITICS=placement, which also fails clock_skew for want of a SPEF).
-source [file join [file dirname [file normalize [info script]]] clock_preroute.tcl]
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow clock_route.tcl]
 foreach name {TRIAL_DB TRIAL_OUT TRIAL_NETS TRIAL_WINDOW} {
     if {![info exists ::env($name)]} {
         error "clock_alone: $name is not set"

@@ -42,6 +42,10 @@ namespace eval clock_preroute {
     variable end_iteration 6
     variable repair_passes 2
     variable leaf_layers M2-M4
+    variable trunk_layers M5-M7
+    # Local repair: blockage region round each wire off its layers (um). With 3 um, 8 of 39 trunk
+    # nets on rel3_eco2 found another M4 step just beside the region (runs/clock_layers.rst).
+    variable local_margin 8.0
 }
 
 proc clock_preroute::is_leaf {net} {
@@ -304,6 +308,139 @@ proc clock_preroute::trunk_blockages {trunks} {
     return $obstructions
 }
 
+# Boxes merged where they overlap, until no two overlap.
+proc clock_preroute::merge_boxes {boxes} {
+    set merged $boxes
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set next {}
+        foreach box $merged {
+            set joined 0
+            for {set i 0} {$i < [llength $next]} {incr i} {
+                if {[overlaps $box [lindex $next $i]]} {
+                    lassign [lindex $next $i] mx0 my0 mx1 my1
+                    lassign $box x0 y0 x1 y1
+                    lset next $i [list [expr {min($mx0, $x0)}] [expr {min($my0, $y0)}] [expr {max($mx1, $x1)}] [expr {max($my1, $y1)}]]
+                    set joined 1
+                    set changed 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend next $box
+            }
+        }
+        set merged $next
+    }
+    return $merged
+}
+
+# Wires of trunk net NET below M5 that lie farther than access_reach from every pin of the net.
+proc clock_preroute::off_boxes {net} {
+    variable access_reach
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set reach [$block micronsToDbu $access_reach]
+    set trunk_bottom [[$tech findLayer M5] getRoutingLevel]
+    set pins [pin_boxes $net]
+    set boxes {}
+    foreach {layer box} [wire_boxes [$net getWire]] {
+        set level [[$tech findLayer $layer] getRoutingLevel]
+        if {$level == 0 || $level >= $trunk_bottom} continue
+        lassign $box x0 y0 x1 y1
+        set near 0
+        foreach pin $pins {
+            lassign $pin px0 py0 px1 py1
+            if {max($px0 - $x0, $x1 - $px1, $py0 - $y0, $y1 - $py1, 0) <= $reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend boxes $box
+        }
+    }
+    return $boxes
+}
+
+# Routing blockages on the blocked layers over REGIONS only (local repair on a routed block),
+# with windows round the pins of NETS and round every other net's wires in the regions.
+variable clock_preroute::regions {}
+proc clock_preroute::local_blockages {nets} {
+    variable regions
+    variable pin_window
+    variable wire_window
+    variable blocked_layers
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set die_box [$block getDieArea]
+    set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+    set pin_grow [$block micronsToDbu $pin_window]
+    set wire_grow [$block micronsToDbu $wire_window]
+    set merged [merge_boxes $regions]
+    set pins {}
+    foreach net $nets {
+        foreach box [pin_boxes $net] {
+            lappend pins [grow $box $pin_grow $die]
+        }
+    }
+    # Other nets' wires, bucketed by 5 um cells over the regions.
+    set cell [$block micronsToDbu 5.0]
+    set buckets [dict create]
+    set index 0
+    foreach region $merged {
+        lassign $region x0 y0 x1 y1
+        for {set i [expr {$x0 / $cell}]} {$i <= $x1 / $cell} {incr i} {
+            for {set j [expr {$y0 / $cell}]} {$j <= $y1 / $cell} {incr j} {
+                dict lappend buckets "$i,$j" $index
+            }
+        }
+        incr index
+    }
+    set windows [dict create]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        foreach {layer box} [wire_boxes $wire] {
+            if {$layer ni $blocked_layers} continue
+            set grown [grow $box $wire_grow $die]
+            lassign $grown x0 y0 x1 y1
+            set seen {}
+            for {set i [expr {$x0 / $cell}]} {$i <= $x1 / $cell} {incr i} {
+                for {set j [expr {$y0 / $cell}]} {$j <= $y1 / $cell} {incr j} {
+                    if {![dict exists $buckets "$i,$j"]} continue
+                    foreach k [dict get $buckets "$i,$j"] {
+                        if {$k in $seen} continue
+                        lappend seen $k
+                        if {[overlaps $grown [lindex $merged $k]]} {
+                            dict lappend windows "$layer,$k" $grown
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set obstructions {}
+    foreach layer $blocked_layers {
+        set tech_layer [$tech findLayer $layer]
+        for {set k 0} {$k < [llength $merged]} {incr k} {
+            set region [lindex $merged $k]
+            set local [expr {[dict exists $windows "$layer,$k"] ? [dict get $windows "$layer,$k"] : {}}]
+            foreach window $pins {
+                if {[overlaps $window $region]} {
+                    lappend local $window
+                }
+            }
+            foreach rectangle [complement $region $local] {
+                lappend obstructions [odb::dbObstruction_create $block $tech_layer {*}$rectangle]
+            }
+        }
+    }
+    puts "clock_preroute: [llength $obstructions] local blockages on $blocked_layers in [llength $merged] regions for [llength $nets] trunk nets"
+    return $obstructions
+}
+
 # Net names in the markers of a detailed-route DRC report.
 proc clock_preroute::marker_nets {report} {
     set names {}
@@ -337,6 +474,8 @@ proc clock_preroute::pass {name nets report args} {
     set obstructions {}
     if {$name eq "trunk"} {
         set obstructions [trunk_blockages $nets]
+    } elseif {$name eq "trunklocal"} {
+        set obstructions [local_blockages $nets]
     }
     puts "clock_preroute: $name pass, [llength $nets] nets routed alone"
     set failed [catch {detailed_route -output_drc $report {*}$args} message]
