@@ -45,7 +45,7 @@ namespace eval clock_preroute {
     variable trunk_layers M5-M7
     # Local repair: blockage region round each wire off its layers (um). With 3 um, 8 of 39 trunk
     # nets on rel3_eco2 found another M4 step just beside the region (runs/clock_layers.rst).
-    variable local_margin 8.0
+    variable local_margin 5.0
 }
 
 proc clock_preroute::is_leaf {net} {
@@ -171,35 +171,50 @@ proc clock_preroute::wire_boxes {wire} {
     return $boxes
 }
 
-# Rectangles of REGION not covered by WINDOWS, in horizontal bands.
+# Rectangles of REGION not covered by WINDOWS, in horizontal bands. The bands are swept from
+# south to north with the windows that are open across each band, so the time grows with the
+# bands times the open windows, not times all windows.
 proc clock_preroute::complement {region windows} {
     lassign $region rx0 ry0 rx1 ry1
     set ys [list $ry0 $ry1]
+    set clipped {}
     foreach window $windows {
-        lappend ys [lindex $window 1] [lindex $window 3]
+        lassign $window wx0 wy0 wx1 wy1
+        set wy0 [expr {max($wy0, $ry0)}]
+        set wy1 [expr {min($wy1, $ry1)}]
+        if {$wy0 >= $wy1} continue
+        lappend clipped [list $wx0 $wy0 $wx1 $wy1]
+        lappend ys $wy0 $wy1
     }
     set ys [lsort -integer -unique $ys]
-    set windows [lsort -integer -index 1 $windows]
+    set pending [lsort -integer -index 1 $clipped]
+    set next 0
+    set open {}
     set rectangles {}
     for {set i 0} {$i < [llength $ys] - 1} {incr i} {
         set y0 [lindex $ys $i]
         set y1 [lindex $ys [expr {$i + 1}]]
-        if {$y0 < $ry0 || $y1 > $ry1} continue
-        set covered {}
-        foreach window $windows {
-            lassign $window wx0 wy0 wx1 wy1
-            if {$wy0 > $y0} break
-            if {$wy1 >= $y1} {
-                lappend covered [list $wx0 $wx1]
+        set still {}
+        foreach window $open {
+            if {[lindex $window 3] > $y0} {
+                lappend still $window
             }
         }
+        set open $still
+        while {$next < [llength $pending] && [lindex $pending $next 1] <= $y0} {
+            if {[lindex $pending $next 3] > $y0} {
+                lappend open [lindex $pending $next]
+            }
+            incr next
+        }
         set x $rx0
-        foreach span [lsort -integer -index 0 $covered] {
-            lassign $span cx0 cx1
+        foreach window [lsort -integer -index 0 $open] {
+            lassign $window cx0 - cx1
             if {$cx0 > $x} {
-                lappend rectangles [list $x $y0 $cx0 $y1]
+                lappend rectangles [list $x $y0 [expr {min($cx0, $rx1)}] $y1]
             }
             set x [expr {max($x, $cx1)}]
+            if {$x >= $rx1} break
         }
         if {$x < $rx1} {
             lappend rectangles [list $x $y0 $rx1 $y1]
