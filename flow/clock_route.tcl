@@ -44,8 +44,9 @@ namespace eval clock_preroute {
     variable leaf_layers M2-M4
     variable trunk_layers M5-M7
     # Local repair: blockage region round each wire off its layers (um). With 3 um, 8 of 39 trunk
-    # nets on rel3_eco2 found another M4 step just beside the region (runs/clock_layers.rst).
-    variable local_margin 5.0
+    # nets on rel3_eco2 found another M4 step just beside the region, and a second pass takes
+    # them; with 5 um the 485,174 blockages took the router past 46 GB (runs/clock_layers.rst).
+    variable local_margin 3.0
 }
 
 proc clock_preroute::is_leaf {net} {
@@ -220,7 +221,23 @@ proc clock_preroute::complement {region windows} {
             lappend rectangles [list $x $y0 $rx1 $y1]
         }
     }
-    return $rectangles
+    # A rectangle that continues one of the band below with the same x span extends it.
+    set merged {}
+    set last [dict create]
+    foreach rectangle $rectangles {
+        lassign $rectangle x0 y0 x1 y1
+        set key "$x0,$x1"
+        if {[dict exists $last $key]} {
+            set index [dict get $last $key]
+            if {[lindex $merged $index 3] == $y0} {
+                lset merged $index 3 $y1
+                continue
+            }
+        }
+        dict set last $key [llength $merged]
+        lappend merged $rectangle
+    }
+    return $merged
 }
 
 # Routing blockages on the blocked layers for the trunk pass of TRUNKS. Returns the obstructions.
