@@ -13,9 +13,11 @@
 #                     are routed again, every clock net fixed; then every clock net must be on its
 #                     layers, or the pass fails
 #
-# Each pass routes its nets in three router iterations (end_iteration here): a pass on the routed
-# block costs about 9 minutes an iteration at 14 threads, whatever the number of nets, and peaks
-# at 46 GB (rel3_eco2, runs/clock_layers.rst).
+# Each pass routes its nets in two router iterations (end_iteration here): a pass on the routed
+# block costs about 8 minutes an iteration whatever the number of nets, and its third iteration
+# rips up nets that have no guides and stops on their pins (make clock-eco at 2fdbe72: the first
+# trunk pass stopped in its third iteration with DRT-1231 on an SE pin of a flop it was not
+# routing; runs/clock_layers.rst).
 #
 # The router's markers are reported, not judged: read again in a later session, the router marks
 # wires that it wrote itself and that the kit's DRC deck passes (the first trunk pass on rel3_eco2
@@ -69,7 +71,7 @@ proc marker_sources {report} {
 proc names {nets} {
     return [lmap net $nets {$net getName}]
 }
-set end_iteration 2
+set end_iteration 1
 set args [list -verbose 1 -droute_end_iter $end_iteration]
 set report $::env(CLOCK_REPORT)
 file delete -force $report

@@ -1,12 +1,17 @@
-# CLOCK PRE-ROUTE (trial, not part of the flow)
+# CLOCK ROUTE: procedures that route clock nets alone under hard layers
 # The specification puts clock trunks on M5 to M7 and leaf nets on M2 to M4. The detailed router
 # treats a net's guides as a cost, not a bound. With every net competing it left the trunk nets'
 # M5 and M6 guides for M4 steps and links of 1 to 6 um beside their pins, and the leaf guides for
 # 0.1 um M5 stubs (runs/clock_layers.rst). Routed first and alone, on rel3's global route, the
 # clock nets still had 53 wires off their layers: the router prefers a short step off its guide
-# to two more vias, whether or not other nets compete. These procedures make the layers hard and
-# route the clock nets before the signal nets, which then route around them:
+# to two more vias, whether or not other nets compete. These procedures make the layers hard.
 #
+# The flow uses them in the clock-layer ECO on the routed block (flow/clock_layers.tcl, make
+# clock-eco): a trunk net off its layers is routed again alone under M2-M4 blockages round the
+# wires that were off (local_blockages), a leaf net with the session's routing layers at M2-M4.
+#
+# The trials in scripts/trials/ use them to pre-route the clock nets before the signal nets on a
+# global-routed database:
 #   trunk pass  the trunk nets alone, with routing blockages on M2 to M4 over each trunk net's
 #               region except a window round each pin of a trunk net (pin_window) and round the
 #               wires that other nets already have there (wire_window)
@@ -21,8 +26,9 @@
 #
 # The router keeps its own copy of the design between detailed_route calls in one session, with
 # the blockages and layer range of the first call, so each pass needs a session of its own
-# (clock_passes.tcl). clock_preroute_route runs the passes in one session; it is kept because make
-# release at 0cc583d ran it in the route stage and failed so (runs/release4.rst).
+# (flow/clock_layers.tcl, scripts/trials/clock_passes.tcl). clock_preroute_route runs the trial's
+# passes in one session; it is kept because make release at 0cc583d ran it in the route stage
+# and failed so (runs/release4.rst).
 
 namespace eval clock_preroute {
     variable saved_clock {}
