@@ -252,8 +252,10 @@ eco: platform
 # CLOCK-LAYER ECO
 # flow/clock_layers.tcl routes again, alone and under hard layers, the clock nets that the router
 # left off their layers (trunks below M5 beyond 1 um of their pins, leaves above M4) on the routed
-# database of ECO_SOURCE, into the variant ECO_VARIANT: two trunk passes, a leaf pass and a clean
-# pass (signal nets in the passes' markers routed again), each an openroad session of its own,
+# database of ECO_SOURCE, into the variant ECO_VARIANT: two trunk passes under blockages round the
+# wires that were off, a leaf pass, a trunk pass under blockages over the whole box of each net
+# still off, and a clean pass (signal nets in the passes' markers routed again), each an openroad
+# session of its own,
 # since the router keeps the blockages and layer range of its first call in a session. The clean
 # pass fails unless every clock net is on its layers and the router leaves no marker. The final
 # report and GDS follow, as after the timing ECO.
@@ -270,8 +272,9 @@ clock-eco: platform
 	$(call CLOCK_ECO_PASS,trunk1,trunk,$(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/6_final.odb)
 	$(call CLOCK_ECO_PASS,trunk2,trunk,$(ECO_RESULTS)/6_1_clock_trunk1.odb)
 	$(call CLOCK_ECO_PASS,leaf,leaf,$(ECO_RESULTS)/6_1_clock_trunk2.odb)
-	CLOCK_MARKERS='$(foreach pass,trunk1 trunk2 leaf,$(CLOCK_ECO_REPORTS)/clock_$(pass).rpt)' \
-		$(call CLOCK_ECO_PASS,clean,clean,$(ECO_RESULTS)/6_1_clock_leaf.odb)
+	CLOCK_REGIONS=nets $(call CLOCK_ECO_PASS,trunk3,trunk,$(ECO_RESULTS)/6_1_clock_leaf.odb)
+	CLOCK_MARKERS='$(foreach pass,trunk1 trunk2 leaf trunk3,$(CLOCK_ECO_REPORTS)/clock_$(pass).rpt)' \
+		$(call CLOCK_ECO_PASS,clean,clean,$(ECO_RESULTS)/6_1_clock_trunk3.odb)
 	cp $(ECO_RESULTS)/6_1_clock_clean.odb $(ECO_RESULTS)/6_1_fill.odb
 	for file in 1_2_yosys.v scan_chains.txt 6_final.sdc; do \
 		cp $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/$$file $(ECO_RESULTS)/; \

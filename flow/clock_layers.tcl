@@ -6,6 +6,8 @@
 #                     their wires and are routed again alone, every other net fixed, under M2-M4
 #                     routing blockages round the wires that were off their layers (local_margin),
 #                     with windows round their pins and round the other nets' wires
+#                     (CLOCK_REGIONS=wires), or over the box of each such net's pins grown by 3 um
+#                     (CLOCK_REGIONS=nets)
 #   CLOCK_PASS=leaf   leaf nets with a wire above M4 lose their wires and are routed again alone,
 #                     every other net fixed, with the routing layers at M2-M4 for the session
 #   CLOCK_PASS=clean  the signal nets that share a marker of the passes before (CLOCK_MARKERS, the
@@ -86,10 +88,22 @@ switch -- $::env(CLOCK_PASS) {
             set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
             set margin [$block micronsToDbu $clock_preroute::local_margin]
             set clock_preroute::regions {}
-            foreach net $misses {
-                foreach box [clock_preroute::off_boxes $net] {
-                    lappend clock_preroute::regions [clock_preroute::grow $box $margin $die]
+            set scope [expr {[info exists ::env(CLOCK_REGIONS)] ? $::env(CLOCK_REGIONS) : "wires"}]
+            if {$scope eq "wires"} {
+                foreach net $misses {
+                    foreach box [clock_preroute::off_boxes $net] {
+                        lappend clock_preroute::regions [clock_preroute::grow $box $margin $die]
+                    }
                 }
+            } elseif {$scope eq "nets"} {
+                set margin [$block micronsToDbu $clock_preroute::region_margin]
+                foreach net $misses {
+                    set box [$net getTermBBox]
+                    lappend clock_preroute::regions [clock_preroute::grow \
+                        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $margin $die]
+                }
+            } else {
+                error "clock_layers: CLOCK_REGIONS is $scope, not wires or nets"
             }
             foreach net $misses {
                 odb::dbWire_destroy [$net getWire]

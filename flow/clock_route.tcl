@@ -53,6 +53,13 @@ namespace eval clock_preroute {
     # nets on rel3_eco2 found another M4 step just beside the region, and a second pass takes
     # them; with 5 um the 485,174 blockages took the router past 46 GB (runs/clock_layers.rst).
     variable local_margin 3.0
+    # Local repair: window round another net's wire, from its centre line (um). A window must
+    # keep the blockage clear of the wire (M2 and M3 half width 9 nm + spacing 18 nm, M4 12 + 24
+    # nm) and cover the next track (M2 and M3 at 36 nm, whose wire starts at 27 nm; M4 at 48 nm,
+    # from 36 nm): 40 nm does both on the three layers. The 0.1 um of the trunk pass on a global
+    # route let a trunk net run along the next track inside the window (7 of 39 nets still off
+    # after two passes on rel3_eco2).
+    variable local_wire_window 0.04
 }
 
 proc clock_preroute::is_leaf {net} {
@@ -408,7 +415,8 @@ variable clock_preroute::regions {}
 proc clock_preroute::local_blockages {nets} {
     variable regions
     variable pin_window
-    variable wire_window
+    variable local_wire_window
+    set wire_window $local_wire_window
     variable blocked_layers
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
