@@ -9,7 +9,10 @@
 #                     (CLOCK_REGIONS=wires), or over the box of each such net's pins grown by 3 um
 #                     (CLOCK_REGIONS=nets)
 #   CLOCK_PASS=leaf   leaf nets with a wire above M4 lose their wires and are routed again alone,
-#                     every other net fixed, with the routing layers at M2-M4 for the session
+#                     every other net fixed, under M5 blockages over the box of each net's pins
+#                     grown by 3 um, with windows round the other nets' wires only (with the
+#                     routing layers at M2-M4 for the session, the router stops on a routed block:
+#                     DRT-0415, "Net clu_data[0] already has routes", make clock-eco at 5d0c0f7)
 #   CLOCK_PASS=clean  the signal nets that share a marker of the passes before (CLOCK_MARKERS, the
 #                     report files) with a clock net that those passes routed lose their wires and
 #                     are routed again, every clock net fixed; then every clock net must be on its
@@ -118,17 +121,20 @@ switch -- $::env(CLOCK_PASS) {
         set misses [clock_preroute::layer_misses $leaves]
         puts "clock_layers: [llength $misses] leaf nets off their layers: [names $misses]"
         if {[llength $misses]} {
+            set die_box [$block getDieArea]
+            set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+            set margin [$block micronsToDbu $clock_preroute::region_margin]
+            set clock_preroute::regions {}
+            foreach net $misses {
+                set box [$net getTermBBox]
+                lappend clock_preroute::regions [clock_preroute::grow \
+                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $margin $die]
+            }
             foreach net $misses {
                 odb::dbWire_destroy [$net getWire]
             }
             set routed [names $misses]
-            set layers [clock_preroute::routing_layers]
-            set_routing_layers -signal $clock_preroute::leaf_layers -clock $clock_preroute::leaf_layers
-            set failed [catch {clock_preroute::pass leaf $misses $report {*}$args} message]
-            set_routing_layers {*}$layers
-            if {$failed} {
-                error $message
-            }
+            clock_preroute::pass leaflocal $misses $report {*}$args
             set misses [clock_preroute::layer_misses $leaves]
             puts "clock_layers: [llength $misses] leaf nets off their layers after the pass: [names $misses]"
         }

@@ -412,12 +412,10 @@ proc clock_preroute::off_boxes {net} {
 # Routing blockages on the blocked layers over REGIONS only (local repair on a routed block),
 # with windows round the pins of NETS and round every other net's wires in the regions.
 variable clock_preroute::regions {}
-proc clock_preroute::local_blockages {nets} {
+proc clock_preroute::local_blockages {nets {blocked_layers {M2 M3 M4}} {pin_window 0.45}} {
     variable regions
-    variable pin_window
     variable local_wire_window
     set wire_window $local_wire_window
-    variable blocked_layers
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set die_box [$block getDieArea]
@@ -426,9 +424,11 @@ proc clock_preroute::local_blockages {nets} {
     set wire_grow [$block micronsToDbu $wire_window]
     set merged [merge_boxes $regions]
     set pins {}
-    foreach net $nets {
-        foreach box [pin_boxes $net] {
-            lappend pins [grow $box $pin_grow $die]
+    if {$pin_window > 0} {
+        foreach net $nets {
+            foreach box [pin_boxes $net] {
+                lappend pins [grow $box $pin_grow $die]
+            }
         }
     }
     # Other nets' wires, bucketed by 5 um cells over the regions.
@@ -483,7 +483,7 @@ proc clock_preroute::local_blockages {nets} {
             }
         }
     }
-    puts "clock_preroute: [llength $obstructions] local blockages on $blocked_layers in [llength $merged] regions for [llength $nets] trunk nets"
+    puts "clock_preroute: [llength $obstructions] local blockages on $blocked_layers in [llength $merged] regions for [llength $nets] nets"
     return $obstructions
 }
 
@@ -522,6 +522,9 @@ proc clock_preroute::pass {name nets report args} {
         set obstructions [trunk_blockages $nets]
     } elseif {$name eq "trunklocal"} {
         set obstructions [local_blockages $nets]
+    } elseif {$name eq "leaflocal"} {
+        # No pin windows: a leaf net may not reach M5 even at its pins.
+        set obstructions [local_blockages $nets {M5} 0]
     }
     puts "clock_preroute: $name pass, [llength $nets] nets routed alone"
     set failed [catch {detailed_route -output_drc $report {*}$args} message]
