@@ -27,7 +27,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: all ci release release-final clock-eco platform synth floorplan place cts grt route finish signoff signoff-run scan-sim-final eco eco-supply check-floorplan tests test-platform test-check-floorplan \
+.PHONY: all ci release release-final clock-eco layout-picture platform synth floorplan place cts grt route finish signoff signoff-run scan-sim-final eco eco-supply check-floorplan tests test-platform test-check-floorplan \
 	floorplan-image clean-flow check-cases test-model function early test-guards fourstate test-fourstate scan-sim test-scan-sim \
 	check-layout test-check-layout views views-commit check-views check-lef-view check-liberty-views test-views
 
@@ -325,6 +325,14 @@ release-final: platform
 	-$(MAKE) --no-print-directory -o finish signoff-run FLOW_VARIANT=$(RELEASE_FINAL)
 	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RELEASE_FINAL)
 	$(MAKE) --no-print-directory -k -o finish signoff check-views FLOW_VARIANT=$(RELEASE_FINAL) SIGNOFF_FLAGS=--record
+
+# LAYOUT PICTURE
+# runs/$(LAYOUT_PICTURE).png from the flow's final picture of FLOW_VARIANT's clock nets
+# (ORFS's final report, save_images.tcl), reduced to 1000 px and 16 colours with ImageMagick.
+LAYOUT_PICTURE ?= $(FLOW_VARIANT)
+layout-picture:
+	convert $(BUILD_DIR)/reports/asap7/sundog_pcc/$(FLOW_VARIANT)/final_clocks.webp.png -background white -alpha remove \
+		-resize 1000x -colors 16 -define png:compression-level=9 PNG8:runs/$(LAYOUT_PICTURE).png
 
 # SUPPLY ECO
 # flow/eco_supply.tcl ties loose supply pins of ECO_SOURCE's final database, with no change to

@@ -31,6 +31,7 @@ rel3        4bb156b  GDS           +43 (15) 0        -12 (15) 0          0     2
 rel3_eco    4bb156b  timing ECO    +41 (16) 0        -1 (16)  -          0     20,959       release3.rst
 rel3_eco2   4bb156b  hold ECO      +43 (17) 0        +18 (17) -          0     20,979       release3.rst
 rel4        0cc583d  detailed (18) -        -        -        0          -     -            release4.rst
+rel3_clk    7b2e3c7  clock ECO(19) +43 (19) 0        +18 (19) -          10    20,979       clock_layers.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -94,6 +95,12 @@ Area is the sign-off's cell area (11,272 um2) plus the macros. This is release 1
 94,640 markers: the router keeps the first call's blockages in its own copy of the design. The trial of one session a
 pass on the same global route put every clock net on its layers before the signal pass, whose router was killed at
 49 GB with 86 markers. No timing figures; the flow was set back to release 1.0's route stage.
+
+(19) make clock-eco on rel3_eco2 into release_clk: the two trunk passes at 5d0c0f7, the leaf, third trunk and clean
+passes with the scripts of 7b2e3c7 (runs/clock_layers.rst), then the final report and GDS; no cell changed, 50 clock
+nets and one signal net routed again. Judged by signoff-release_clk: SIGNOFF FAIL on drc (10 deck markers: 8
+M4.S.2, 2 V5.S.1-2-3), routing (40 router-rule markers) and rebuilt (no views for this variant); setup +42.5 ps,
+hold +17.7 ps, every other group passed. make check-layout: clock_layers passes (0 wires off), utilization 35.5%.
 
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
 run signoff-rel3_eco2, the last run with --record.

@@ -103,6 +103,100 @@ scripts/trials/clock_passes.tcl runs each pass in a session of its own on a glob
 On rel4's global route (runs/release4.rst) its trunk, repair and leaf passes left no clock net off its layers; its
 signal pass stood at 86 markers and was killed at 49 GB, so no routed result exists yet.
 
+Clock-layer ECO on the routed block
+-----------------------------------
+
+Since a pre-route before the signal nets cannot finish in memory, the wires are now moved where they are found: on
+the routed, timing-closed database, the clock nets that ``make check-layout``'s rule finds off their layers are routed
+again alone, every other net kept (its guides set aside, so the router does not rip it up), one openroad session a
+pass (flow/clock_layers.tcl, ``make clock-eco``; ``make release-final`` runs it on the last timing ECO's result).
+
+Trials on rel3_eco2 (43 nets off: 39 trunk, 4 leaf), each read from the router's log and DRC report:
+
+- Layer range M5-M7 for the trunk nets' session (no blockages): the router found no path to the M1 pins
+  (``[ERROR DRT-0255] Maze Route cannot find path of net clknet_5_20__leaf_neighbor_clk in worker of routeBox ...``,
+  45 such lines) at 39 GB; stopped.
+- Trunk nets under M2-M4 blockages over the region round each wire that was off (3 um), pin windows 0.45 um, windows
+  of 0.1 um round the other nets' wires, two router iterations, 14 threads: 197,411 blockages, 1,058 s, peak 46.3 GB;
+  8 of the 39 nets still off. Of its 1,047 markers, 803 name a blockage (the blockages against other nets' wires;
+  they go with the blockages), 232 lie between other clock nets, which the pass did not route, and the rails on M1
+  and M2 (wires that rel3_eco2's DRC deck run passed), and 12 name a net that the pass routed (5 V5 cut spacing, 5 M5
+  end-of-line and spacing, 2 M6 spacing).
+- At a 5 um margin the blockages numbered 485,174 and the router was killed at 46.5 GB (12 threads). Rectangles of
+  one x span are now merged across bands: the 3 um pass then has 28,687 blockages and peaks at about 41 GB.
+- A third router iteration rips up nets that have no guides and stopped on a pin of one of them (``[ERROR DRT-1231]
+  Pin u_clu_fifo.u_write_gray_sync.sync_stage1\[0\]$_SDFF_PP0_/SE does not have access point``); a pass therefore
+  runs two iterations.
+- A second pass round the new wires off took 8 nets to 7: with windows of 0.1 um round the other nets' wires, the
+  next track beside a wire stays open inside the window, and outside the 3 um regions M4 is open. The windows are now
+  40 nm from the centre line (clear of the wire, over the next track on M2 to M4), and a third trunk pass blocks the
+  whole box of each remaining net's pins grown by 3 um (174,513 blockages for the 7 nets).
+- Layer range M2-M4 for the leaf nets' session on the routed block stopped the router at once (``[ERROR DRT-0415]
+  Net clu_data[0] already has routes.``). The leaf pass now blocks M5 over each leaf net's pin box grown by 3 um,
+  with windows round the other nets' M5 wires only (451 blockages for the 4 nets).
+
+Run rel3_clk: ``make clock-eco ECO_SOURCE=release_eco2 ECO_VARIANT=release_clk`` on rel3_eco2 (the release 1.0
+database). It did not run as one command: the two trunk passes ran at 5d0c0f7 (windows of 0.1 um round the other nets'
+wires, 12 threads); the leaf pass of that commit stopped on DRT-0415, and the leaf pass, the third trunk pass and the
+clean pass then ran with the scripts of 7b2e3c7 (8 threads), as that commit's recipe orders them, followed by the
+recipe's final report and GDS. From the passes' logs (build/flow/logs/.../release_clk/clock_*.log):
+
+=========== ======================== ============ ============ ========= ===============
+Pass        Nets routed              Nets off     Blockages    Time s    Router peak GB
+=========== ======================== ============ ============ ========= ===============
+trunk1      39 trunk (round wires)   8            28,687       1,128     42.9
+trunk2      8 trunk (round wires)    7            4,768        1,280     42.2
+leaf        4 leaf (M5 blocked)      0            451          1,595     40.4
+trunk3      7 trunk (pin boxes)      0            174,513      2,028     44.0
+clean       1 signal net             0 (all)      none         1,629     40.3
+=========== ======================== ============ ============ ========= ===============
+
+Nets off is the count after the pass, from its own listing (clock_route.tcl's layer_misses, the check's rule). Peak is
+the router's own ``peak =`` figure; /usr/bin/time gave 41.3 GB for the leaf pass and 45.0 GB for trunk3, so a pass
+must not share the machine with anything that needs memory.
+
+make check-layout on release_clk: **clock_layers passes**, 324 trunk and 1,119 leaf nets, no wire off its layers
+(trunk wire M5 4,765.6 um, M6 6,746.2, M7 14.8; access wire within 1 um of a pin M2 47.5, M3 205.0, M4 238.1; leaf
+wire M2 10,484.9, M3 7,960.9, M4 900.7). Clock skew stands as on rel3_eco2 (core_clk 62.2 ps at SS, dsp_clk 19.2 ps).
+
+After the clean pass the router's report holds 346 markers: 302 between clock wires and the rails on M1 and M2 (of the
+kind that rel3_eco2's router report did not have and its DRC deck run passed), 38 on M4 between nets that no pass
+routed, and 6 on nets that a pass routed (4 V5 cut spacing, one M6 and one M3 spacing). Sign-off's drc, which runs
+the kit's deck on the GDS, and its routing check judge the result.
+
+signoff-release_clk (``signoff run signoff/sundog_pcc.toml -D variant=release_clk``, at 7b2e3c7's working tree) ended
+in SIGNOFF FAIL: 27 groups passed, among them slack (setup +42.5 ps, hold +17.7 ps, the same as rel3_eco2 within 0.2
+ps), corners, ir, lvs and gatesim; failed drc, routing and rebuilt (no views written for this variant). Its lines::
+
+    FAIL  drc          3 of 5 items passed
+        fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' at (262.16, 126.83) ... and 5 more
+        fail rule/V5.S.1-2-3: 2 of 'Min. spacing between V5 : 33nm' at (102.01, 44.14), (130.79, 130.26)
+    FAIL  routing      5 of 9 items passed
+        fail rules/Lef58CutSpacingTable/V5: 4 ... clknet_0_u_det_fifo.g_row[1].row_clk at 102.012 44.144 um, ...
+        fail rules/Lef58EolKeepOut/M4: 30 ... _002327_ and clknet_0_moment_clk at 252.775 118.896 um, ...
+        fail rules/Lef58SpacingEndOfLine/M4: 5 ... _025470_ and net12788 at 261.067 126.156 um, ...
+        fail rules/Metal_Spacing/M4: 1 ... _025470_ and net12788 at 261.067 126.156 um
+
+The 302 rail markers of the router's report are not among them: the sign-off routing check and the deck both pass
+those wires, so they are the router's reading of wires written in an earlier session, not layout errors. What fails
+is of two kinds:
+
+- V5 cut spacing on four trunk nets of the first pass (two of them also in the deck, V5.S.1-2-3). The router marked
+  them after its second iteration, and no later pass routed those nets again.
+- 36 M4 markers between nets that no pass routed (for example _025470_ and net12788, both signal nets) near the
+  regions of the third trunk pass (x 252 to 262 um, y 117 to 127 um) and at x 213 um. rel3_eco2 had none, so a pass
+  changed wires of nets that had no guides: their guides being set aside does not keep the router from rewriting
+  them within a worker. The clean pass looked only at nets that share a marker with a routed clock net, and the
+  router's own report of these M4 spacings named nets of neither pass, so it routed none of them.
+
+Next: the clean pass must take its nets from a DRC check of the result, not only from the passes' reports, and route
+the signal nets in it again; clock nets with their own cut-spacing markers go through a trunk pass once more.
+release_clk is therefore not signed off, and release 1.0 (rel3_eco2, 58 wires off) stands.
+
+The layout picture of the clock nets of release_clk is runs/rel3_clk.png (``make layout-picture FLOW_VARIANT=release_clk
+LAYOUT_PICTURE=rel3_clk``).
+
+
 Pin access reach
 ----------------
 

@@ -23,11 +23,16 @@ modes at every corner; runs/signoff.csv holds its figures. The lock group is not
 in this checkout on the same limits file. The hand-off views were written from rel3_eco2 by `make views` at commit
 4a61666 and are committed under views/ (57eb068), and `signoff run --only rebuilt,lock` passed on them.
 
-Work after the tag changed no file that the flow, the ECO or the checks read (flow/, Makefile, constraints/ and
-scripts/stage_stamps.py are as at 38c941a). It added trials and records: a clock pre-route with hard layers, whose
-passes must each run in a session of their own and so do not fit the flow's route stage yet (runs/clock_layers.rst,
-runs/release4.rst); a measurement of the ECO session's hold view against sign-off's (runs/hold_margin.rst); and the
-clock gate arrivals on every estimate before routing (runs/gate_balance.rst).
+Work after the tag left the flow's stages, the timing ECO and the checks as they were (flow files of the stages,
+constraints/ and scripts/stage_stamps.py as at 38c941a) and added a clock-layer ECO after them (make clock-eco,
+flow/clock_layers.tcl, flow/clock_route.tcl; make release now ends with it through make release-final). Run on
+rel3_eco2 into release_clk (runs/clock_layers.rst, run rel3_clk; passes at 5d0c0f7 and 7b2e3c7, not one command),
+it put every clock net on its layers: make check-layout's clock_layers passes there with 0 wires off. Its sign-off
+run signoff-release_clk ended in **SIGNOFF FAIL** on drc (10 deck markers, M4 spacing and V5 spacing), routing (40
+router-rule markers) and rebuilt (no views for that variant), with setup +42.5 ps and hold +17.7 ps; release_clk is
+therefore not signed off and release 1.0 stays rel3_eco2. Trials and records of the earlier pre-route, the ECO
+session's hold view and the clock gate arrivals are in runs/release4.rst, runs/hold_margin.rst and
+runs/gate_balance.rst.
 
 The project's own scripts pass on rel3_eco2 except two, which stand in signoff/pending with figure and cause, so the
 block is not fully closed: the clock-layer report finds 58 clock wires off their layers (runs/clock_layers.rst), and
@@ -53,7 +58,7 @@ bars do not read the project's own pending rows, so the two open items above sta
 | Die area | at most 60,281 um2 | 60,280 um2 | signoff-rel3_eco2 (goals) |
 | Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, rel3_eco2 |
 | Clock skew per domain (register arrival spread) | 80 ps | core_clk 62.2 ps, dsp_clk 19.2 ps at SS | make check-layout, rel3_eco2 |
-| Clock trunks on M5-M7, leaves on M2-M4 | no wire off | 58 wires off, open | make check-layout, rel3_eco2 |
+| Clock trunks on M5-M7, leaves on M2-M4 | no wire off | 58 wires off, open; 0 after the clock-layer ECO (release_clk, not signed off: drc and routing fail) | make check-layout, rel3_eco2 and rel3_clk |
 | SLVT share of cells | at most 25% | 4.9% | make check-layout, rel3_eco2 |
 | Utilization | 53% starting figure | 35.5%, open (frozen 2:1 outline) | make check-layout, rel3_eco2 |
 | Liberty views against the block's port timing | within 5 ps | 3.11 ps (SS), 1.30 ps (FF) | make check-views, rel3_eco2 |
@@ -71,17 +76,20 @@ It checks the generated cases, runs the model's unit tests, the sign-off command
 the flow through placement, the floorplan check, the scan shift simulation, the tests of the project's own scripts on
 their bad inputs, and `signoff run --early` on the placed database.
 
-To rebuild every result from the committed files in an empty build folder (about four hours on 12 threads):
+To rebuild every result from the committed files in an empty build folder (about five hours on 12 threads):
 
     make release NUM_CORES=12
 
 It runs the flow to GDS in the variant `release`, its sign-off run, the timing ECO into `release_eco` (20 ps hold
-margin) and its sign-off run, a second hold round into `release_eco2`, and the full sign-off run (recorded in
-runs/signoff.csv) with the project's own scripts on that database. `make views FLOW_VARIANT=release_eco2` then writes
-the hand-off views into build/views/release_eco2/.
+margin) and its sign-off run, and a second hold round into `release_eco2`; then `make release-final`: the clock-layer
+ECO into `release_clk` (flow/clock_layers.tcl: clock nets off their layers routed again alone under hard layers, one
+openroad session a pass, about 2.2 hours and up to 45 GB), and the full sign-off run (recorded in runs/signoff.csv)
+with the project's own scripts on that database. `make views FLOW_VARIANT=release_clk` then writes the hand-off
+views into build/views/release_clk/. `make release-final` alone restarts from the clock-layer ECO.
 
 Other targets: the flow stages `make synth`, `place`, `cts`, `grt`, `route`, `finish` (each restarts from the first
-stage whose inputs changed in content), `make signoff` (sign-off and own scripts on the final database), `make eco`,
+stage whose inputs changed in content), `make signoff` (sign-off and own scripts on the final database), `make eco`, `make clock-eco`,
+`make layout-picture` (runs/ picture from the flow's final clock picture, with ImageMagick),
 `make check-layout`, `make scan-sim-final`, `make fourstate`, `make check-views`, and `make tests`,
 `make test-check-layout` and `make test-views` (each own check on its bad inputs).
 
@@ -89,7 +97,7 @@ stage whose inputs changed in content), `make signoff` (sign-off and own scripts
 
 The project needs the machine's installed tools and nothing else: `signoff` (the project's sign-off command; only
 SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts in /opt/orfs, Yosys with read_slang, Verilator, Icarus
-Verilog, KLayout with its Python module, Python 3 and tclsh.
+Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's convert for `make layout-picture`.
 
 ## Repository
 
@@ -107,12 +115,11 @@ Verilog, KLayout with its Python module, Python 3 and tclsh.
 | runs/ | the runs table and a record of each run that decided something |
 
 ## Open items
-- Clock layers: the detailed router takes guides as a cost and has one layer range for all nets; routed alone on
-  rel3's global route the clock nets still had 53 wires off their layers (runs/clock_layers.rst). A pre-route with
-  hard layers (scripts/trials/clock_passes.tcl: trunk pass under M2-M4 blockages, repair pass, leaf pass on M2-M4,
-  then the signal pass) works only with each pass in a session of its own, since the router keeps the first call's
-  blockages and layer range; make release at 0cc583d ran the passes in the route stage's one session and was stopped
-  (runs/release4.rst). The flow still has release 1.0's route stage, and rel3_eco2 has 58 wires off.
+- Clock layers: rel3_eco2, the release, has 58 clock wires off their layers. The clock-layer ECO puts every clock net
+  on its layers (release_clk, 0 off), but its passes leave 4 V5 cut-spacing markers on rerouted trunk nets and 36 M4
+  spacing markers between nets whose guides were set aside and which the router still rewrote; its clean pass takes
+  its nets only from the passes' own reports and so missed them (runs/clock_layers.rst). The next step is a clean
+  pass driven by a DRC check of the result, then one make release of one commit from an empty build folder.
 - Utilization stays at 35.5% in the frozen outline (doc/plan.rst, RTL freeze).
 - Hold repair costs about 16,800 buffers: 8,625 in the flow, most on fakeram inputs, and 8,221 in the two ECO rounds,
   most on scan shift paths. Measured on rel3_eco (runs/hold_margin.rst), the endpoints that the ECO held at its 20 ps
