@@ -72,9 +72,11 @@ STAGES = [
           ["6_*", "logs/6_*", "reports/6_*"]),
 ]
 
-# Every file in these folders is an input of some stage or is named here.
+# Every file in these folders is an input of some stage or is named here. The ECO scripts are read
+# by make eco and make clock-eco on a finished variant, which copy them into that variant's results
+# and have no stage stamps.
 INPUT_FOLDERS = ["rtl", "flow", "constraints", "tech"]
-NOT_STAGE_INPUTS = ["flow/eco.tcl", "flow/floorplan_image.py"]
+NOT_STAGE_INPUTS = ["flow/eco.tcl", "flow/floorplan_image.py", "flow/clock_layers.tcl", "flow/clock_route.tcl"]
 
 # Installed folders, under FLOW_HOME. The kit is the one that tech/make_platform.tcl copies.
 INSTALLED = {
