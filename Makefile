@@ -88,6 +88,11 @@ finish: route
 test-stage-stamps:
 	python3 tests/test_stage_stamps.py
 
+# The clock-layer ECO's pass stamps, with a stand-in for openroad.
+.PHONY: test-clock-eco-pass
+test-clock-eco-pass:
+	sh tests/test_clock_eco_pass.sh
+
 # FLOORPLAN CHECK
 check-floorplan: place
 	$(ORFS) vars
@@ -254,17 +259,21 @@ eco: platform
 # left off their layers (trunks below M5 beyond 1 um of their pins, leaves above M4) on the routed
 # database of ECO_SOURCE, into the variant ECO_VARIANT: two trunk passes under blockages round the
 # wires that were off, a leaf pass, a trunk pass under blockages over the whole box of each net
-# still off, and a clean pass (signal nets in the passes' markers routed again), each an openroad
-# session of its own,
+# still off, a clean pass (signal nets in the passes' markers routed again), a repair pass on the
+# markers of the clean pass's own report (signal nets in them routed again on their guides), then
+# a fourth trunk pass for the trunk nets with markers of their own cuts in the repair pass's report
+# (their via layer blocked there), with a clean and a repair pass after it; a pass with nothing
+# to route leaves its database as it found it. Each pass is an openroad session of its own,
 # since the router keeps the blockages and layer range of its first call in a session. The clean
-# pass fails unless every clock net is on its layers and the router leaves no marker. The final
-# report and GDS follow, as after the timing ECO.
+# and repair passes fail unless every clock net is on its layers. A pass whose inputs are
+# unchanged in content (scripts/clock_eco_pass.sh keeps their hashes in a stamp beside its
+# database) does not run again, so a run restarts at the first pass that changed. The final report
+# and GDS follow, as after the timing ECO.
 CLOCK_ECO_REPORTS = $(BUILD_DIR)/reports/asap7/sundog_pcc/$(ECO_VARIANT)
 CLOCK_ECO_LOGS    = $(BUILD_DIR)/logs/asap7/sundog_pcc/$(ECO_VARIANT)
 CLOCK_ECO_PASS    = CLOCK_REPORT=$(CLOCK_ECO_REPORTS)/clock_$(1).rpt CLOCK_PASS=$(2) \
 	CLOCK_IN=$(3) CLOCK_OUT=$(ECO_RESULTS)/6_1_clock_$(1).odb \
-	$(OPENROAD) $(ECO_RESULTS)/clock_layers.tcl >$(CLOCK_ECO_LOGS)/clock_$(1).log 2>&1 \
-	|| { tail -20 $(CLOCK_ECO_LOGS)/clock_$(1).log; exit 1; }; grep '^clock_layers:' $(CLOCK_ECO_LOGS)/clock_$(1).log
+	sh scripts/clock_eco_pass.sh $(ECO_RESULTS) $(CLOCK_ECO_LOGS)/clock_$(1).log $(NUM_CORES)
 
 clock-eco: platform
 	mkdir -p $(ECO_RESULTS) $(CLOCK_ECO_REPORTS) $(CLOCK_ECO_LOGS)
@@ -275,7 +284,15 @@ clock-eco: platform
 	CLOCK_REGIONS=nets $(call CLOCK_ECO_PASS,trunk3,trunk,$(ECO_RESULTS)/6_1_clock_leaf.odb)
 	CLOCK_MARKERS='$(foreach pass,trunk1 trunk2 leaf trunk3,$(CLOCK_ECO_REPORTS)/clock_$(pass).rpt)' \
 		$(call CLOCK_ECO_PASS,clean,clean,$(ECO_RESULTS)/6_1_clock_trunk3.odb)
-	cp $(ECO_RESULTS)/6_1_clock_clean.odb $(ECO_RESULTS)/6_1_fill.odb
+	CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_clean.rpt \
+		$(call CLOCK_ECO_PASS,repair,repair,$(ECO_RESULTS)/6_1_clock_clean.odb)
+	CLOCK_REGIONS=nets CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_repair.rpt \
+		$(call CLOCK_ECO_PASS,trunk4,trunk,$(ECO_RESULTS)/6_1_clock_repair.odb)
+	CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_trunk4.rpt \
+		$(call CLOCK_ECO_PASS,clean2,clean,$(ECO_RESULTS)/6_1_clock_trunk4.odb)
+	CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_clean2.rpt \
+		$(call CLOCK_ECO_PASS,repair2,repair,$(ECO_RESULTS)/6_1_clock_clean2.odb)
+	cp $(ECO_RESULTS)/6_1_clock_repair2.odb $(ECO_RESULTS)/6_1_fill.odb
 	for file in 1_2_yosys.v scan_chains.txt 6_final.sdc; do \
 		cp $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/$$file $(ECO_RESULTS)/; \
 	done
@@ -355,7 +372,7 @@ ci:
 	$(MAKE) --no-print-directory -j3 function fourstate place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory test-check-floorplan
-	$(MAKE) --no-print-directory -j4 scan-sim early test-platform test-guards test-fourstate test-scan-sim test-stage-stamps
+	$(MAKE) --no-print-directory -j4 scan-sim early test-platform test-guards test-fourstate test-scan-sim test-stage-stamps test-clock-eco-pass
 
 check-cases:
 	python3 model/make_cases.py --check
@@ -377,7 +394,7 @@ early: place
 
 # TESTS OF THE PROJECT'S OWN SCRIPTS
 # Each bad input must make its script fail.
-tests: test-platform test-check-floorplan test-guards test-fourstate test-scan-sim test-stage-stamps
+tests: test-platform test-check-floorplan test-guards test-fourstate test-scan-sim test-stage-stamps test-clock-eco-pass
 
 test-platform:
 	@for case in tests/cases/platform_*.tcl; do \

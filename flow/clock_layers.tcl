@@ -2,8 +2,9 @@
 # range of its first call in a session, runs/release4.rst). Reads CLOCK_IN, writes CLOCK_OUT,
 # and leaves the router's marker report of the pass in CLOCK_REPORT.
 #
-#   CLOCK_PASS=trunk  trunk nets with a wire below M5 farther than 1 um from their own pins lose
-#                     their wires and are routed again alone, every other net fixed, under M2-M4
+#   CLOCK_PASS=trunk  trunk nets with a wire below M5 farther than 1 um from their own pins, and
+#                     with CLOCK_MARKERS trunk nets named alone in a marker on a via layer of that
+#                     report, lose their wires and are routed again alone, under M2-M4
 #                     routing blockages round the wires that were off their layers (local_margin),
 #                     with windows round their pins and round the other nets' wires
 #                     (CLOCK_REGIONS=wires), or over the box of each such net's pins grown by 3 um
@@ -13,10 +14,19 @@
 #                     grown by 3 um, with windows round the other nets' wires only (with the
 #                     routing layers at M2-M4 for the session, the router stops on a routed block:
 #                     DRT-0415, "Net clu_data[0] already has routes", make clock-eco at 5d0c0f7)
+#   CLOCK_PASS=repair the markers of the router's report on the pass before (CLOCK_MARKERS, one
+#                     report) that name no supply net and no blockage: each signal net in one
+#                     loses its wires and is routed again on its guides; a clock net in a marker
+#                     with no signal net keeps its wires and gets its guides back (the router left
+#                     such nets as they were on release_clk: four V5 cut spacings between a trunk
+#                     net's own cuts stayed, so a trunk pass with CLOCK_MARKERS follows); every
+#                     other net stays as it is, and every clock net must end on its layers
 #   CLOCK_PASS=clean  the signal nets that share a marker of the passes before (CLOCK_MARKERS, the
 #                     report files) with a clock net that those passes routed lose their wires and
-#                     are routed again, every clock net fixed; then every clock net must be on its
-#                     layers, or the pass fails
+#                     are routed again; the clock nets that those passes routed keep their wires
+#                     and get their guides back, so that the router runs and its report, made with
+#                     no blockage, shows every marker; then every clock net must be on its layers,
+#                     or the pass fails
 #
 # Each pass routes its nets in two router iterations (end_iteration here): a pass on the routed
 # block costs about 8 minutes an iteration whatever the number of nets, and its third iteration
@@ -38,8 +48,8 @@ foreach name {CLOCK_IN CLOCK_OUT CLOCK_PASS CLOCK_REPORT} {
         error "clock_layers: $name is not set"
     }
 }
-if {$::env(CLOCK_PASS) ni {trunk leaf clean}} {
-    error "clock_layers: CLOCK_PASS is $::env(CLOCK_PASS), not trunk, leaf or clean"
+if {$::env(CLOCK_PASS) ni {trunk leaf clean repair}} {
+    error "clock_layers: CLOCK_PASS is $::env(CLOCK_PASS), not trunk, leaf, clean or repair"
 }
 read_db $::env(CLOCK_IN)
 set block [ord::get_db_block]
@@ -52,7 +62,7 @@ foreach net [clock_preroute::clock_nets] {
         lappend trunks $net
     }
 }
-# The markers of a router report: {type layer {net names} has-a-blockage} each.
+# The markers of a router report: {type layer {net names} has-a-blockage {box in um}} each.
 proc marker_sources {report} {
     set markers {}
     set handle [open $report]
@@ -68,7 +78,10 @@ proc marker_sources {report} {
         foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
             lappend names $name
         }
-        lappend markers [list $type $layer $names [regexp {obstruction:} $sources]]
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $chunk - x0 y0 x1 y1]} {
+            error "clock_layers: a marker in $report has no box: [string range $chunk 0 200]"
+        }
+        lappend markers [list $type $layer $names [regexp {obstruction:} $sources] [list $x0 $y0 $x1 $y1]]
     }
     return $markers
 }
@@ -86,6 +99,42 @@ switch -- $::env(CLOCK_PASS) {
     trunk {
         set misses [clock_preroute::layer_misses $trunks]
         puts "clock_layers: [llength $misses] trunk nets off their layers: [names $misses]"
+        # With CLOCK_MARKERS (the report of the pass before), a trunk net named alone in a marker
+        # on a via layer (two of its own cuts too close: the router does not cost a net's cuts
+        # against its own, so a pass's two iterations can leave them) is routed again too, with
+        # that via layer blocked over the marker grown by cut_margin, so that neither cut returns.
+        set cut_boxes {}
+        if {[info exists ::env(CLOCK_MARKERS)] && $::env(CLOCK_MARKERS) ne ""} {
+            set by_name [dict create]
+            foreach net $trunks {
+                dict set by_name [$net getName] $net
+            }
+            foreach file $::env(CLOCK_MARKERS) {
+                if {![file readable $file]} {
+                    error "clock_layers: marker report $file is missing"
+                }
+                foreach marker [marker_sources $file] {
+                    lassign $marker type layer names obstruction box
+                    set tech_layer [[ord::get_db_tech] findLayer $layer]
+                    if {$tech_layer eq "NULL"} {
+                        error "clock_layers: a marker in $file is on layer $layer, which the kit does not have"
+                    }
+                    if {$obstruction || [llength $names] != 1 || [$tech_layer getType] ne "CUT"} continue
+                    # The database keeps the escapes of a hierarchical name, as the report does.
+                    set name [lindex $names 0]
+                    if {![dict exists $by_name $name]} {
+                        set name [string map {\\ {}} $name]
+                    }
+                    if {![dict exists $by_name $name]} continue
+                    set net [dict get $by_name $name]
+                    if {$net ni $misses} {
+                        lappend misses $net
+                    }
+                    lappend cut_boxes [list $tech_layer $box]
+                }
+            }
+            puts "clock_layers: [llength $cut_boxes] markers of trunk nets' own cuts in $::env(CLOCK_MARKERS); nets to route: [names $misses]"
+        }
         if {[llength $misses]} {
             set die_box [$block getDieArea]
             set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
@@ -111,8 +160,22 @@ switch -- $::env(CLOCK_PASS) {
             foreach net $misses {
                 odb::dbWire_destroy [$net getWire]
             }
+            set cut_blocks {}
+            set cut_margin [$block micronsToDbu $clock_preroute::cut_margin]
+            foreach item $cut_boxes {
+                lassign $item tech_layer box
+                set dbu [lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}]
+                lassign [clock_preroute::grow $dbu $cut_margin $die] x0 y0 x1 y1
+                lappend cut_blocks [odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1]
+            }
             set routed [names $misses]
-            clock_preroute::pass trunklocal $misses $report {*}$args
+            set failed [catch {clock_preroute::pass trunklocal $misses $report {*}$args} message]
+            foreach obstruction $cut_blocks {
+                odb::dbObstruction_destroy $obstruction
+            }
+            if {$failed} {
+                error $message
+            }
             set misses [clock_preroute::layer_misses $trunks]
             puts "clock_layers: [llength $misses] trunk nets off their layers after the pass: [names $misses]"
         }
@@ -137,6 +200,103 @@ switch -- $::env(CLOCK_PASS) {
             clock_preroute::pass leaflocal $misses $report {*}$args
             set misses [clock_preroute::layer_misses $leaves]
             puts "clock_layers: [llength $misses] leaf nets off their layers after the pass: [names $misses]"
+        }
+    }
+    repair {
+        if {![info exists ::env(CLOCK_MARKERS)] || [llength $::env(CLOCK_MARKERS)] != 1} {
+            error "clock_layers: CLOCK_MARKERS must name the one report of the pass before"
+        }
+        set file [lindex $::env(CLOCK_MARKERS) 0]
+        if {![file readable $file]} {
+            error "clock_layers: marker report $file is missing"
+        }
+        set clocks [dict create]
+        foreach net [concat $trunks $leaves] {
+            dict set clocks [$net getName] $net
+        }
+        # Markers that name a supply net are the rail spacings that the router finds on wires
+        # read again from the database (flow/clock_layers.tcl, header); markers on a blockage
+        # belong to a pass's own blockages. Neither is repaired here.
+        set signal [dict create]
+        set mend [dict create]
+        set classes [dict create]
+        foreach marker [marker_sources $file] {
+            lassign $marker type layer names obstruction
+            set supply 0
+            foreach name $names {
+                if {$name in {VDD VSS}} { set supply 1 }
+            }
+            set own {}
+            set clock_names {}
+            foreach name $names {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net eq "NULL" && !($name in {VDD VSS})} {
+                    error "clock_layers: a marker names net $name, which is not in the database"
+                }
+                if {$name in {VDD VSS}} continue
+                if {[dict exists $clocks [$net getName]]} {
+                    lappend clock_names [$net getName]
+                } else {
+                    lappend own $net
+                }
+            }
+            if {$obstruction || $supply} {
+                dict incr classes "left [expr {$obstruction ? "blockage" : "supply"}] $type $layer"
+                continue
+            }
+            if {[llength $own]} {
+                dict incr classes "signal $type $layer"
+                foreach net $own {
+                    dict set signal [$net getName] $net
+                }
+            } else {
+                dict incr classes "clock $type $layer"
+                foreach name $clock_names {
+                    dict set mend $name [dict get $clocks $name]
+                }
+            }
+        }
+        dict for {key count} $classes {
+            puts "clock_layers: markers of the pass before, $key: $count"
+        }
+        puts "clock_layers: [dict size $signal] signal nets to route again: [dict keys $signal]"
+        puts "clock_layers: [dict size $mend] clock nets to mend in place: [dict keys $mend]"
+        set routed [concat [dict keys $signal] [dict keys $mend]]
+        if {[llength $routed]} {
+            foreach net [concat [dict values $signal] [dict values $mend]] {
+                if {[llength [$net getGuides]] == 0} {
+                    error "clock_layers: [$net getName] has no guides to route it again"
+                }
+            }
+            foreach net [dict values $signal] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            clock_preroute::pass repair [concat [dict values $signal] [dict values $mend]] $report {*}$args
+            set classes [dict create]
+            foreach marker [marker_sources $report] {
+                lassign $marker type layer names obstruction
+                set touches 0
+                foreach name $names {
+                    if {$name in $routed || [string map {\\ {}} $name] in $routed} {
+                        set touches 1
+                    }
+                }
+                set supply [expr {"VDD" in $names || "VSS" in $names}]
+                dict incr classes "[expr {$touches ? "routed here" : "other"}][expr {$supply ? " supply" : ""}] $type $layer"
+            }
+            dict for {key count} $classes {
+                puts "clock_layers: markers after the repair pass, $key: $count"
+            }
+        }
+        set misses [clock_preroute::layer_misses [concat $trunks $leaves]]
+        puts "clock_layers: after the repair pass [llength $misses] clock nets off their layers"
+        if {[llength $misses]} {
+            error "clock_layers: the clock-layer ECO ends with [llength $misses] clock nets off their layers: [names $misses]"
         }
     }
     clean {
@@ -190,17 +350,35 @@ switch -- $::env(CLOCK_PASS) {
             puts "clock_layers: markers of the passes, $key: $count"
         }
         puts "clock_layers: [dict size $signal] signal nets share a marker with a routed clock net: [dict keys $signal]"
-        set routed [dict keys $signal]
-        if {[dict size $signal]} {
-            foreach net [dict values $signal] {
+        # The clock nets that the passes routed keep their wires and get their guides back, so that
+        # the router runs whenever a pass before routed a net: a pass under blockages does not
+        # report the markers of the nets that it rewrote beside them (a net without guides is
+        # still rewritten within a worker), and this pass's report, made with no blockage, is the
+        # one that the repair pass reads.
+        set mend [dict create]
+        foreach name [dict keys $moved] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "clock_layers: a pass's list names net $name, which is not in the database"
+            }
+            dict set mend [$net getName] $net
+        }
+        set routed [concat [dict keys $signal] [dict keys $mend]]
+        if {[llength $routed]} {
+            foreach net [concat [dict values $signal] [dict values $mend]] {
                 if {[llength [$net getGuides]] == 0} {
                     error "clock_layers: [$net getName] has no guides to route it again"
                 }
+            }
+            foreach net [dict values $signal] {
                 if {[$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
-            clock_preroute::pass clean [dict values $signal] $report {*}$args
+            clock_preroute::pass clean [concat [dict values $signal] [dict values $mend]] $report {*}$args
             set classes [dict create]
             foreach marker [marker_sources $report] {
                 lassign $marker type layer names obstruction

@@ -60,6 +60,10 @@ namespace eval clock_preroute {
     # route let a trunk net run along the next track inside the window (7 of 39 nets still off
     # after two passes on rel3_eco2).
     variable local_wire_window 0.04
+    # Trunk pass on a net's own cut markers: the via layer is blocked over each marker's box
+    # grown by this much (um). A marker spans the gap between two cuts (32 nm on V5); 50 nm
+    # covers both cuts (32 nm wide) and their enclosures.
+    variable cut_margin 0.05
 }
 
 proc clock_preroute::is_leaf {net} {
