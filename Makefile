@@ -262,8 +262,9 @@ eco: platform
 # still off, a clean pass (signal nets in the passes' markers routed again), a repair pass on the
 # markers of the clean pass's own report (signal nets in them routed again on their guides), then
 # a fourth trunk pass for the trunk nets with markers of their own cuts in the repair pass's report
-# (their via layer blocked there), with a clean and a repair pass after it; a pass with nothing
-# to route leaves its database as it found it. Each pass is an openroad session of its own,
+# (their via layer blocked there), with a clean and a repair pass after it, and one more such round
+# (trunk5, clean3, repair3, with the via blockages of both repair reports); a pass with nothing
+# to route leaves its database as it found it and takes about a minute. Each pass is an openroad session of its own,
 # since the router keeps the blockages and layer range of its first call in a session. The clean
 # and repair passes fail unless every clock net is on its layers. A pass whose inputs are
 # unchanged in content (scripts/clock_eco_pass.sh keeps their hashes in a stamp beside its
@@ -292,7 +293,13 @@ clock-eco: platform
 		$(call CLOCK_ECO_PASS,clean2,clean,$(ECO_RESULTS)/6_1_clock_trunk4.odb)
 	CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_clean2.rpt \
 		$(call CLOCK_ECO_PASS,repair2,repair,$(ECO_RESULTS)/6_1_clock_clean2.odb)
-	cp $(ECO_RESULTS)/6_1_clock_repair2.odb $(ECO_RESULTS)/6_1_fill.odb
+	CLOCK_REGIONS=nets CLOCK_MARKERS='$(CLOCK_ECO_REPORTS)/clock_repair.rpt $(CLOCK_ECO_REPORTS)/clock_repair2.rpt' \
+		$(call CLOCK_ECO_PASS,trunk5,trunk,$(ECO_RESULTS)/6_1_clock_repair2.odb)
+	CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_trunk5.rpt \
+		$(call CLOCK_ECO_PASS,clean3,clean,$(ECO_RESULTS)/6_1_clock_trunk5.odb)
+	CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_clean3.rpt \
+		$(call CLOCK_ECO_PASS,repair3,repair,$(ECO_RESULTS)/6_1_clock_clean3.odb)
+	cp $(ECO_RESULTS)/6_1_clock_repair3.odb $(ECO_RESULTS)/6_1_fill.odb
 	for file in 1_2_yosys.v scan_chains.txt 6_final.sdc; do \
 		cp $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/$$file $(ECO_RESULTS)/; \
 	done

@@ -99,16 +99,19 @@ switch -- $::env(CLOCK_PASS) {
     trunk {
         set misses [clock_preroute::layer_misses $trunks]
         puts "clock_layers: [llength $misses] trunk nets off their layers: [names $misses]"
-        # With CLOCK_MARKERS (the report of the pass before), a trunk net named alone in a marker
-        # on a via layer (two of its own cuts too close: the router does not cost a net's cuts
-        # against its own, so a pass's two iterations can leave them) is routed again too, with
-        # that via layer blocked over the marker grown by cut_margin, so that neither cut returns.
+        # With CLOCK_MARKERS (reports of repair passes, the last one the pass just before), a trunk
+        # net named alone in a marker on a via layer of the last report (two of its own cuts too
+        # close: the router does not cost a net's cuts against its own, so a pass's two
+        # iterations can leave them) is routed again too, with that via layer blocked over each
+        # such marker of the net in every listed report, grown by cut_margin, so that neither cut
+        # returns to a place where one stood before.
         set cut_boxes {}
         if {[info exists ::env(CLOCK_MARKERS)] && $::env(CLOCK_MARKERS) ne ""} {
             set by_name [dict create]
             foreach net $trunks {
                 dict set by_name [$net getName] $net
             }
+            set own [dict create]
             foreach file $::env(CLOCK_MARKERS) {
                 if {![file readable $file]} {
                     error "clock_layers: marker report $file is missing"
@@ -126,14 +129,21 @@ switch -- $::env(CLOCK_PASS) {
                         set name [string map {\\ {}} $name]
                     }
                     if {![dict exists $by_name $name]} continue
-                    set net [dict get $by_name $name]
-                    if {$net ni $misses} {
-                        lappend misses $net
-                    }
-                    lappend cut_boxes [list $tech_layer $box]
+                    dict lappend own $name [list $file $tech_layer $box]
                 }
             }
-            puts "clock_layers: [llength $cut_boxes] markers of trunk nets' own cuts in $::env(CLOCK_MARKERS); nets to route: [names $misses]"
+            set last [lindex $::env(CLOCK_MARKERS) end]
+            dict for {name items} $own {
+                if {[lsearch -index 0 -exact $items $last] < 0} continue
+                set net [dict get $by_name $name]
+                if {$net ni $misses} {
+                    lappend misses $net
+                }
+                foreach item $items {
+                    lappend cut_boxes [lrange $item 1 2]
+                }
+            }
+            puts "clock_layers: [llength $cut_boxes] via blockages over own-cut markers in $::env(CLOCK_MARKERS); nets to route: [names $misses]"
         }
         if {[llength $misses]} {
             set die_box [$block getDieArea]
@@ -214,9 +224,10 @@ switch -- $::env(CLOCK_PASS) {
         foreach net [concat $trunks $leaves] {
             dict set clocks [$net getName] $net
         }
-        # Markers that name a supply net are the rail spacings that the router finds on wires
-        # read again from the database (flow/clock_layers.tcl, header); markers on a blockage
-        # belong to a pass's own blockages. Neither is repaired here.
+        # Markers on M1 and M2 that name a supply net are the rail spacings that the router finds
+        # on wires read again from the database (header); markers on a blockage belong to a
+        # pass's own blockages. Neither is repaired here. A supply marker on M3 or above (a via
+        # pad of the grid) has its signal net routed again.
         set signal [dict create]
         set mend [dict create]
         set classes [dict create]
@@ -243,7 +254,7 @@ switch -- $::env(CLOCK_PASS) {
                     lappend own $net
                 }
             }
-            if {$obstruction || $supply} {
+            if {$obstruction || ($supply && $layer in {M1 M2}) || ([llength $own] + [llength $clock_names]) == 0} {
                 dict incr classes "left [expr {$obstruction ? "blockage" : "supply"}] $type $layer"
                 continue
             }

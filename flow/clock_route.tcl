@@ -61,9 +61,11 @@ namespace eval clock_preroute {
     # after two passes on rel3_eco2).
     variable local_wire_window 0.04
     # Trunk pass on a net's own cut markers: the via layer is blocked over each marker's box
-    # grown by this much (um). A marker spans the gap between two cuts (32 nm on V5); 50 nm
-    # covers both cuts (32 nm wide) and their enclosures.
-    variable cut_margin 0.05
+    # grown by this much (um). A marker spans the gap between two cuts (32 nm on V5). With 50 nm
+    # (both cuts covered) the router put one of three nets' pair of cuts two M6 tracks away, 128
+    # nm from the blocked box; 200 nm keeps four M6 tracks (64 nm) and four M5 tracks (48 nm) on
+    # each side free of V5 cuts of any net.
+    variable cut_margin 0.2
 }
 
 proc clock_preroute::is_leaf {net} {
