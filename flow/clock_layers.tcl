@@ -86,6 +86,19 @@ proc marker_sources {report} {
     return $markers
 }
 
+# Blockages over marker boxes: {tech_layer {x0 y0 x1 y1 in um} margin in um} each. Returns them.
+proc marker_blockages {items die} {
+    set block [ord::get_db_block]
+    set blocks {}
+    foreach item $items {
+        lassign $item tech_layer box margin
+        set dbu [lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}]
+        lassign [clock_preroute::grow $dbu [$block micronsToDbu $margin] $die] x0 y0 x1 y1
+        lappend blocks [odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1]
+    }
+    return $blocks
+}
+
 proc names {nets} {
     return [lmap net $nets {$net getName}]
 }
@@ -123,13 +136,14 @@ switch -- $::env(CLOCK_PASS) {
                         error "clock_layers: a marker in $file is on layer $layer, which the kit does not have"
                     }
                     if {$obstruction || [llength $names] != 1 || [$tech_layer getType] ne "CUT"} continue
+                    set margin $clock_preroute::cut_margin
                     # The database keeps the escapes of a hierarchical name, as the report does.
                     set name [lindex $names 0]
                     if {![dict exists $by_name $name]} {
                         set name [string map {\\ {}} $name]
                     }
                     if {![dict exists $by_name $name]} continue
-                    dict lappend own $name [list $file $tech_layer $box]
+                    dict lappend own $name [list $file $tech_layer $box $margin]
                 }
             }
             set last [lindex $::env(CLOCK_MARKERS) end]
@@ -140,7 +154,7 @@ switch -- $::env(CLOCK_PASS) {
                     lappend misses $net
                 }
                 foreach item $items {
-                    lappend cut_boxes [lrange $item 1 2]
+                    lappend cut_boxes [lrange $item 1 3]
                 }
             }
             puts "clock_layers: [llength $cut_boxes] via blockages over own-cut markers in $::env(CLOCK_MARKERS); nets to route: [names $misses]"
@@ -170,14 +184,7 @@ switch -- $::env(CLOCK_PASS) {
             foreach net $misses {
                 odb::dbWire_destroy [$net getWire]
             }
-            set cut_blocks {}
-            set cut_margin [$block micronsToDbu $clock_preroute::cut_margin]
-            foreach item $cut_boxes {
-                lassign $item tech_layer box
-                set dbu [lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}]
-                lassign [clock_preroute::grow $dbu $cut_margin $die] x0 y0 x1 y1
-                lappend cut_blocks [odb::dbObstruction_create $block $tech_layer $x0 $y0 $x1 $y1]
-            }
+            set cut_blocks [marker_blockages $cut_boxes $die]
             set routed [names $misses]
             set failed [catch {clock_preroute::pass trunklocal $misses $report {*}$args} message]
             foreach obstruction $cut_blocks {
@@ -231,8 +238,9 @@ switch -- $::env(CLOCK_PASS) {
         set signal [dict create]
         set mend [dict create]
         set classes [dict create]
+        set supply_boxes {}
         foreach marker [marker_sources $file] {
-            lassign $marker type layer names obstruction
+            lassign $marker type layer names obstruction box
             set supply 0
             foreach name $names {
                 if {$name in {VDD VSS}} { set supply 1 }
@@ -263,6 +271,11 @@ switch -- $::env(CLOCK_PASS) {
                 foreach net $own {
                     dict set signal [$net getName] $net
                 }
+                # Beside a supply shape the router put the same wire back (net12788 on M4, in
+                # two repair passes on release_clk), so the layer is blocked there.
+                if {$supply} {
+                    lappend supply_boxes [list [[ord::get_db_tech] findLayer $layer] $box $clock_preroute::supply_margin]
+                }
             } else {
                 dict incr classes "clock $type $layer"
                 foreach name $clock_names {
@@ -287,7 +300,17 @@ switch -- $::env(CLOCK_PASS) {
                     odb::dbWire_destroy [$net getWire]
                 }
             }
-            clock_preroute::pass repair [concat [dict values $signal] [dict values $mend]] $report {*}$args
+            set die_box [$block getDieArea]
+            set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+            set supply_blocks [marker_blockages $supply_boxes $die]
+            puts "clock_layers: [llength $supply_blocks] blockages over supply markers of signal nets"
+            set failed [catch {clock_preroute::pass repair [concat [dict values $signal] [dict values $mend]] $report {*}$args} message]
+            foreach obstruction $supply_blocks {
+                odb::dbObstruction_destroy $obstruction
+            }
+            if {$failed} {
+                error $message
+            }
             set classes [dict create]
             foreach marker [marker_sources $report] {
                 lassign $marker type layer names obstruction

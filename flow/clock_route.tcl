@@ -66,6 +66,10 @@ namespace eval clock_preroute {
     # nm from the blocked box; 200 nm keeps four M6 tracks (64 nm) and four M5 tracks (48 nm) on
     # each side free of V5 cuts of any net.
     variable cut_margin 0.2
+    # A wire beside a supply shape on M3 or above (a marker of the router's report): its layer is
+    # blocked over the marker grown by this much (um) while the net is routed again, more than
+    # the 24 nm M4 spacing.
+    variable supply_margin 0.05
 }
 
 proc clock_preroute::is_leaf {net} {
