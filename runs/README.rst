@@ -32,6 +32,7 @@ rel3_eco    4bb156b  timing ECO    +41 (16) 0        -1 (16)  -          0     2
 rel3_eco2   4bb156b  hold ECO      +43 (17) 0        +18 (17) -          0     20,979       release3.rst
 rel4        0cc583d  detailed (18) -        -        -        0          -     -            release4.rst
 rel3_clk    7b2e3c7  clock ECO(19) +43 (19) 0        +18 (19) -          10    20,979       clock_layers.rst
+rel3_clkt   (20)     clock ECO(20) +43 (20) 0        +18 (20) -          0     20,979       clock_layers.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -101,6 +102,14 @@ passes with the scripts of 7b2e3c7 (runs/clock_layers.rst), then the final repor
 nets and one signal net routed again. Judged by signoff-release_clk: SIGNOFF FAIL on drc (10 deck markers: 8
 M4.S.2, 2 V5.S.1-2-3), routing (40 router-rule markers) and rebuilt (no views for this variant); setup +42.5 ps,
 hold +17.7 ps, every other group passed. make check-layout: clock_layers passes (0 wires off), utilization 35.5%.
+
+(20) Trial: repair, fourth and fifth trunk, clean and repair passes on release_clk's clean database (13 passes in
+all, at five commits from 5d0c0f7 to aef8fad, runs/clock_layers.rst), written as variants release_clkt (after
+repair3) and release_clkr (after repair4). signoff-release_clkt failed drc (2 M4.S.1) and routing (1 M4 spacing),
+both at net12788 beside a grid via pad; signoff-release_clkr: SIGNOFF FAIL with 29 groups passed, drc and routing
+among them, failed only rebuilt (no views written for the variant); setup +42.5 ps, hold +17.7 ps. make check-layout
+on release_clkr: clock_layers passes (0 wires off), utilization 35.5%. DRC is the deck's count in judged rules on its
+sample of 126 windows. Not a release: not one commit.
 
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
 run signoff-rel3_eco2, the last run with --record.

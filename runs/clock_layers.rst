@@ -196,6 +196,118 @@ release_clk is therefore not signed off, and release 1.0 (rel3_eco2, 58 wires of
 The layout picture of the clock nets of release_clk is runs/rel3_clk.png (``make layout-picture FLOW_VARIANT=release_clk
 LAYOUT_PICTURE=rel3_clk``).
 
+Repair passes on release_clk (trial rel3_clkt)
+----------------------------------------------
+
+The 40 markers of signoff-release_clk's routing check are exactly the router's own markers after the clean pass that
+name no supply net: 30 M4 EOL keep-out, 5 M4 EOL spacing, 1 M4 spacing and 4 V5 cut spacings. Wires of the nets in
+the M4 markers were read from rel3_eco2, from the database after the third trunk pass and from the clean pass's
+(scripts in /tmp, not kept): ten signal nets in them (_002327_, _006901_, _007698_, _025540_, net12788, _054571_,
+_063613_, net16669, net16737, net31619) had other wires after the trunk and leaf passes than on rel3_eco2, and the
+clean pass changed none of them. So a pass under blockages rewrites nets that have no guides beside its blockages,
+and its report does not show what it left there (the third trunk pass's report names none of those M4 markers); only
+a pass without blockages reports them. The V5 markers are pairs of one trunk net's own cuts on adjacent tracks (64 nm
+apart on M6 tracks, or 48 nm on M5 tracks, both under the deck's 33 nm minimum between cut edges), where a trunk
+steps by one track through the other layer under the M2-M4 blockages: the router does not cost a net's cuts against
+its own (OpenROAD issue 3113, "via constraints to the same net are ignored"), and two iterations do not mend them.
+
+New passes (flow/clock_layers.tcl):
+
+- repair: the signal nets named in a marker of the pass before that names no blockage and is not a supply marker on
+  M1 or M2 lose their wires and are routed again on their guides, with no blockage; clock nets in the remaining
+  markers keep their wires and get their guides back. The router left those clock nets as they were: the four V5
+  markers stood at the same places afterwards.
+- trunk with CLOCK_MARKERS: trunk nets named alone in a via-layer marker of the last listed report are routed again
+  like the third trunk pass (M2-M4 blocked over their pin box grown by 3 um), with their via layer blocked over their
+  markers of every listed report, grown by cut_margin.
+- clean: the clock nets that the passes before routed keep their wires and get their guides back, so the router
+  always runs after a blockage pass and its report is a report without blockages.
+
+drt::check_drc on the database (a rule check without routing) was tried as the report without blockages: 220 s, but
+45.9 GB, and 856 markers, among them minimum width and corner spacing on M2 and M3, kinds that sign-off's routing
+check did not report on release_clk. It is not used.
+
+Run rel3_clkt: the passes below, one after another on release_clk's clean database (6_1_clock_clean.odb), in the
+scratch folder /var/cache/sundog/s10trial through scripts/clock_eco_pass.sh at 12 threads; repair, trunk4, clean2 and
+repair2 with the scripts of cc14e5e (trunk4 with a 50 nm via margin and its net list fixed for escaped names), trunk5,
+clean3 and repair3 with adef1ef's scripts plus a check mode that no pass used. Time and peak are /usr/bin/time's wall
+clock and maximum resident set.
+
+========= ========================================== ========== ======== ========= ============================================
+Pass      Nets routed                                Blockages  Time s   Peak GB   Router's markers after, besides M1/M2 rails
+========= ========================================== ========== ======== ========= ============================================
+repair    22 signal nets (37 M4 and 6 M2 markers)    none       1,388    42.9      4 V5 own-cut, 18 on M1, M2 and M6
+trunk4    3 trunk nets with own V5 markers           74,756     1,441    44.9      1 V5 own-cut (new place, 128 nm off)
+clean2    (3 trunk nets kept in place)               none       1,274    42.4      6 M4 EOL keep-out, 1 V5, 2 at grid vias
+repair2   6 signal nets                              none       1,498    42.8      1 V5 own-cut, 17 on M1 and M2
+trunk5    1 trunk net (200 nm via blockages)         23,551     1,364    42.9      no own-cut marker
+clean3    (1 trunk net kept in place)                none       1,319    42.6      2 M4 and 1 M3 at grid vias, 17 on M1, M2
+repair3   3 signal nets                              none       1,232    42.3      17 on M1 and M2; 2 M4 and 1 M3 at grid vias
+========= ========================================== ========== ======== ========= ============================================
+
+The M1 and M2 markers that stay (17 between clock nets or a clock and a signal net, beside some 250 between wires and
+the rails) are of the kind that sign-off's routing check did not report on release_clk; the grid-via markers are
+spacings on M3 and M4 between a wire and a via pad of the supply grid (two clock nets and net12788).
+
+Results of rel3_clkt after repair3, on the database written as the variant release_clkt (final report and GDS by
+ORFS's do-6_report and do-gds, as make clock-eco does):
+
+- ``make -o finish check-layout FLOW_VARIANT=release_clkt``: **clock_layers passes** (324 trunk, 1,119 leaf nets, no
+  wire off), clock skew 62.3 ps core_clk and 19.2 ps dsp_clk at SS, SLVT 4.9%, outline passes; utilization fails at
+  35.5% (the listed row).
+- ``signoff run signoff/sundog_pcc.toml -D variant=release_clkt -j 12`` (signoff-release_clkt, at adef1ef's checkout,
+  scripts unchanged by it): SIGNOFF FAIL, 27 passed; failed routing, drc and rebuilt (no views for this variant).
+  Slack passed with setup +42.5 ps and hold +17.7 ps (figures of the run: setup_slack_ns 0.042469, hold_slack_ns
+  0.017676). Its failing lines::
+
+      FAIL  drc          3 of 4 items passed, 1122 s
+          fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (266.17, 125.57) in sundog_pcc, (266.17, 125.56) in sundog_pcc; stock blocks have none
+      FAIL  routing      5 of 6 items passed, 1362 s
+          fail rules/Metal_Spacing/M4: 1 in .../signoff/release_clkt/routing/violations.txt: VDD and net12788 at 266.172 125.565 um
+
+  So of the 40 routing markers and 10 deck markers of release_clk, none is left; what is left is one spacing between
+  net12788 (a signal net that the first repair pass routed again) and a grid via pad on M4, which the router's report
+  had named since repair2 and which repair2 and repair3 routed back to the same place. The router's other two
+  grid-via markers (on clock nets, M3 and M4) are in neither result. The deck notes that it ran on 126 of the die's
+  630 windows (its own sample), so the deck's pass elsewhere covers those windows only; the routing check covers the
+  whole block.
+- Fix (aef8fad): the repair pass blocks the layer of such a supply marker, 50 nm round it, while the signal net is
+  routed again. Pass repair4 ran it on repair3's database (CLOCK_MARKERS = repair3's report, 3 signal nets, one
+  blockage; 1,392 s, 42.8 GB): net12788's marker is gone from the router's report. The report lists 4 markers
+  between the blockage and other nets' M4 wires beside it (the 50 nm margin reaches the next M4 track, 48 nm away),
+  which go with the blockage; the two clock-net grid-via markers stay.
+
+Results of rel3_clkt after repair4, written as the variant release_clkr the same way:
+
+- make check-layout: **clock_layers passes** (324 trunk, 1,119 leaf nets, no wire off); skew 62.3 ps (core_clk) and
+  19.2 ps (dsp_clk) at SS; utilization 35.5% fails (the listed row).
+- signoff-release_clkr (``signoff run signoff/sundog_pcc.toml -D variant=release_clkr -j 12``, at aef8fad): SIGNOFF
+  FAIL, **29 passed**, among them routing (6 of 6), drc (3 of 3; the deck's sample of 126 of 630 windows), slack
+  (setup +42.5 ps, hold +17.7 ps), corners, ir, lvs, gatesim, electrical; failed only rebuilt ("there is no file
+  build/views/release_clkr/sundog_pcc.lef": the committed views are release 1.0's and none were written for this
+  variant).
+
+rel3_clkt is a trial, not a release: its database went through passes of five commits (trunk1 and trunk2 at 5d0c0f7;
+leaf, trunk3 and clean at 7b2e3c7; repair, trunk4, clean2 and repair2 at cc14e5e's scripts; trunk5, clean3 and
+repair3 at adef1ef's; repair4 at aef8fad's), in thirteen passes where the committed make clock-eco has twelve (its
+first repair pass already blocks grid-via markers). release 1.0 (rel3_eco2) stays the release; the clock-layer row
+stays in signoff/pending until a make release of one commit ends in SIGNOFF PASS with clock_layers passing.
+
+Time. Each pass took 20 to 25 minutes, whatever the number of nets: the router's two iterations go over every worker
+of the die. make clock-eco with all twelve passes at work takes about 4.6 hours, and make release then about eight
+hours, longer than a working session. Every round of a trunk pass needs a clean and a repair pass after it because
+the router rewrites nets without guides beside the blockages. The router's reader marks a net fixed when its wire is
+of type FIXED (OpenROAD's drt io.cpp, read, not tried), and a fixed net is not ripped up; marking every net that a
+pass does not route as fixed for that pass would leave the blockage passes nothing to rewrite. Re-encoding the wires
+for that is not built.
+
+``make release-final RELEASE_FINAL=release_clk2 NUM_CORES=12`` was started at aef8fad on release_eco2 at the end of the
+session; with the pass stamps, a later run of the same command at the same commit restarts at the first pass not
+finished.
+
+The layout picture of the clock nets of release_clkr is runs/rel3_clkt.png (``make layout-picture
+FLOW_VARIANT=release_clkr LAYOUT_PICTURE=rel3_clkt``).
+
 
 Pin access reach
 ----------------

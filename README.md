@@ -30,7 +30,15 @@ rel3_eco2 into release_clk (runs/clock_layers.rst, run rel3_clk; passes at 5d0c0
 it put every clock net on its layers: make check-layout's clock_layers passes there with 0 wires off. Its sign-off
 run signoff-release_clk ended in **SIGNOFF FAIL** on drc (10 deck markers, M4 spacing and V5 spacing), routing (40
 router-rule markers) and rebuilt (no views for that variant), with setup +42.5 ps and hold +17.7 ps; release_clk is
-therefore not signed off and release 1.0 stays rel3_eco2. Trials and records of the earlier pre-route, the ECO
+therefore not signed off and release 1.0 stays rel3_eco2. The markers that failed were found at their cause
+(runs/clock_layers.rst, section "Repair passes on release_clk"): a pass under blockages rewrites nets that have no
+guides beside its blockages and does not report what it leaves there, and the router does not cost a trunk net's
+cuts against its own. New repair passes route the signal nets of the markers of a pass without blockages again, and
+trunk passes route trunk nets with markers of their own cuts again with the via layer blocked there. Run as a trial
+on release_clk (trial rel3_clkt, thirteen passes at five commits, so not a release), they left a database (variant
+release_clkr) on which make check-layout's clock_layers passes with 0 wires off and whose sign-off run
+signoff-release_clkr passed 29 groups, drc and routing among them, with setup +42.5 ps and hold +17.7 ps, and failed
+only rebuilt (no views for that variant): **SIGNOFF FAIL**, so it is not signed off. Trials and records of the earlier pre-route, the ECO
 session's hold view and the clock gate arrivals are in runs/release4.rst, runs/hold_margin.rst and
 runs/gate_balance.rst.
 
@@ -58,12 +66,12 @@ bars do not read the project's own pending rows, so the two open items above sta
 | Die area | at most 60,281 um2 | 60,280 um2 | signoff-rel3_eco2 (goals) |
 | Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, rel3_eco2 |
 | Clock skew per domain (register arrival spread) | 80 ps | core_clk 62.2 ps, dsp_clk 19.2 ps at SS | make check-layout, rel3_eco2 |
-| Clock trunks on M5-M7, leaves on M2-M4 | no wire off | 58 wires off, open; 0 after the clock-layer ECO (release_clk, not signed off: drc and routing fail) | make check-layout, rel3_eco2 and rel3_clk |
+| Clock trunks on M5-M7, leaves on M2-M4 | no wire off | 58 wires off, open; 0 on the trial rel3_clkt (release_clkr: every sign-off group but rebuilt passed; not one commit, not a release) | make check-layout, rel3_eco2 and rel3_clkt |
 | SLVT share of cells | at most 25% | 4.9% | make check-layout, rel3_eco2 |
 | Utilization | 53% starting figure | 35.5%, open (frozen 2:1 outline) | make check-layout, rel3_eco2 |
 | Liberty views against the block's port timing | within 5 ps | 3.11 ps (SS), 1.30 ps (FF) | make check-views, rel3_eco2 |
 | Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,187 | signoff-rel3_eco2 (size) |
-| Test command in a fresh clone, bare environment | exit 0, about 20 min | ran to its end in 1,206 s with no failing step (NUM_CORES=4; exit status not captured) | bash .ci/run in a fresh clone of fb6f6d0, env -i, empty HOME |
+| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in about 24 min (NUM_CORES=4, beside a 12-thread sign-off run) | bash .ci/run in a fresh clone of adef1ef, env -i, empty HOME |
 
 ## Commands
 
@@ -76,14 +84,17 @@ It checks the generated cases, runs the model's unit tests, the sign-off command
 the flow through placement, the floorplan check, the scan shift simulation, the tests of the project's own scripts on
 their bad inputs, and `signoff run --early` on the placed database.
 
-To rebuild every result from the committed files in an empty build folder (about five hours on 12 threads):
+To rebuild every result from the committed files in an empty build folder (on 12 threads about three hours to
+release_eco2, then the clock-layer ECO, whose passes take about 23 minutes each; with all twelve passes at work the
+whole command takes about eight hours, longer than one working session, see Open items):
 
     make release NUM_CORES=12
 
 It runs the flow to GDS in the variant `release`, its sign-off run, the timing ECO into `release_eco` (20 ps hold
 margin) and its sign-off run, and a second hold round into `release_eco2`; then `make release-final`: the clock-layer
-ECO into `release_clk` (flow/clock_layers.tcl: clock nets off their layers routed again alone under hard layers, one
-openroad session a pass, about 2.2 hours and up to 45 GB), and the full sign-off run (recorded in runs/signoff.csv)
+ECO into `release_clk` (flow/clock_layers.tcl: clock nets off their layers routed again alone under hard layers, then
+clean and repair passes on the router's markers, one openroad session a pass, up to twelve passes of about 23 minutes
+and 45 GB; a pass whose inputs are unchanged in content is not run again), and the full sign-off run (recorded in runs/signoff.csv)
 with the project's own scripts on that database. `make views FLOW_VARIANT=release_clk` then writes the hand-off
 views into build/views/release_clk/. `make release-final` alone restarts from the clock-layer ECO.
 
@@ -116,10 +127,13 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
 
 ## Open items
 - Clock layers: rel3_eco2, the release, has 58 clock wires off their layers. The clock-layer ECO puts every clock net
-  on its layers (release_clk, 0 off), but its passes leave 4 V5 cut-spacing markers on rerouted trunk nets and 36 M4
-  spacing markers between nets whose guides were set aside and which the router still rewrote; its clean pass takes
-  its nets only from the passes' own reports and so missed them (runs/clock_layers.rst). The next step is a clean
-  pass driven by a DRC check of the result, then one make release of one commit from an empty build folder.
+  on its layers; on release_clk its repair passes (trial rel3_clkt, runs/clock_layers.rst) left no routing or deck
+  marker (signoff-release_clkr: every group but rebuilt passed). No make release of one commit has run with them, and with twelve passes of about 23 minutes the command is longer
+  than a session: a blockage pass rewrites nets without guides beside its blockages, so each pass under blockages
+  needs a clean and a repair pass after it. Keeping every other net's wires out of the router's reach (the router's
+  reader marks a net fixed when its wire is of type FIXED: OpenROAD's drt io.cpp, read, not tried) would remove
+  those rounds; it is not built. `make release-final RELEASE_FINAL=release_clk2` was started at aef8fad at the end
+  of the session; its pass stamps let the same command at the same commit restart at the first unfinished pass.
 - Utilization stays at 35.5% in the frozen outline (doc/plan.rst, RTL freeze).
 - Hold repair costs about 16,800 buffers: 8,625 in the flow, most on fakeram inputs, and 8,221 in the two ECO rounds,
   most on scan shift paths. Measured on rel3_eco (runs/hold_margin.rst), the endpoints that the ECO held at its 20 ps
