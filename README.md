@@ -94,8 +94,8 @@ It runs the flow to GDS in the variant `release`, its sign-off run, the timing E
 margin) and its sign-off run, and a second hold round into `release_eco2`; then `make release-final`: the clock-layer
 ECO into `release_clk` (flow/clock_layers.tcl: clock nets off their layers routed again alone under hard layers, then
 clean and repair passes on the router's markers, one openroad session a pass, up to twelve passes of about 23 minutes
-and 45 GB; a pass whose inputs are unchanged in content is not run again), and the full sign-off run (recorded in runs/signoff.csv)
-with the project's own scripts on that database. `make views FLOW_VARIANT=release_clk` then writes the hand-off
+and 45 GB; a pass whose inputs are unchanged in content is not run again), and the full sign-off run (recorded in
+runs/signoff.csv) with the project's own scripts on that database. `make views FLOW_VARIANT=release_clk` then writes the hand-off
 views into build/views/release_clk/. `make release-final` alone restarts from the clock-layer ECO.
 
 Other targets: the flow stages `make synth`, `place`, `cts`, `grt`, `route`, `finish` (each restarts from the first
@@ -128,8 +128,8 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
 ## Open items
 - Clock layers: rel3_eco2, the release, has 58 clock wires off their layers. The clock-layer ECO puts every clock net
   on its layers; on release_clk its repair passes (trial rel3_clkt, runs/clock_layers.rst) left no routing or deck
-  marker (signoff-release_clkr: every group but rebuilt passed). No make release of one commit has run with them, and with twelve passes of about 23 minutes the command is longer
-  than a session: a blockage pass rewrites nets without guides beside its blockages, so each pass under blockages
+  marker (signoff-release_clkr: every group but rebuilt passed). No make release of one commit has run with them,
+  and with twelve passes of about 23 minutes the command is longer than a session: a blockage pass rewrites nets without guides beside its blockages, so each pass under blockages
   needs a clean and a repair pass after it. Keeping every other net's wires out of the router's reach (the router's
   reader marks a net fixed when its wire is of type FIXED: OpenROAD's drt io.cpp, read, not tried) would remove
   those rounds; it is not built. `make release-final RELEASE_FINAL=release_clk2` was started at aef8fad at the end
