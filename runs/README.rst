@@ -33,6 +33,7 @@ rel3_eco2   4bb156b  hold ECO      +43 (17) 0        +18 (17) -          0     2
 rel4        0cc583d  detailed (18) -        -        -        0          -     -            release4.rst
 rel3_clk    7b2e3c7  clock ECO(19) +43 (19) 0        +18 (19) -          10    20,979       clock_layers.rst
 rel3_clkt   (20)     clock ECO(20) +43 (20) 0        +18 (20) -          0     20,979       clock_layers.rst
+fixed1      aef8fad  clock (21)    -        -        -        -          -     -            clock_layers.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -110,6 +111,10 @@ both at net12788 beside a grid via pad; signoff-release_clkr: SIGNOFF FAIL with 
 among them, failed only rebuilt (no views written for the variant); setup +42.5 ps, hold +17.7 ps. make check-layout
 on release_clkr: clock_layers passes (0 wires off), utilization 35.5%. DRC is the deck's count in judged rules on its
 sample of 126 windows. Not a release: not one commit.
+
+(21) Trial: the first trunk pass of make clock-eco on rel3_eco2 with every net that it does not route given wires of
+type FIXED (scripts/trials/fixed_trial.sh): the router changed none of the 86,854 fixed nets; 3 of 39 trunk nets
+stayed off their layers. One pass only; no sign-off run.
 
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
 run signoff-rel3_eco2, the last run with --record.

@@ -297,13 +297,38 @@ Time. Each pass took 20 to 25 minutes, whatever the number of nets: the router's
 of the die. make clock-eco with all twelve passes at work takes about 4.6 hours, and make release then about eight
 hours, longer than a working session. Every round of a trunk pass needs a clean and a repair pass after it because
 the router rewrites nets without guides beside the blockages. The router's reader marks a net fixed when its wire is
-of type FIXED (OpenROAD's drt io.cpp, read, not tried), and a fixed net is not ripped up; marking every net that a
-pass does not route as fixed for that pass would leave the blockage passes nothing to rewrite. Re-encoding the wires
-for that is not built.
+of type FIXED (OpenROAD's drt io.cpp), and a fixed net is not ripped up; marking every net that a pass does not route
+as fixed for that pass leaves the blockage passes nothing to rewrite (trial below); it is not in the flow yet.
 
-``make release-final RELEASE_FINAL=release_clk2 NUM_CORES=12`` was started at aef8fad on release_eco2 at the end of the
-session; with the pass stamps, a later run of the same command at the same commit restarts at the first pass not
-finished.
+``make release-final RELEASE_FINAL=release_clk2 NUM_CORES=12`` was started at aef8fad on release_eco2 and stopped in
+its first pass to free the machine for the trial below; no pass of it finished.
+
+Trial: the other nets' wires of type FIXED
+------------------------------------------
+
+scripts/trials/fixed_wires.tcl re-encodes a net's wire with every path of type FIXED or ROUTED (ODB has no call that
+changes a wire's type) and compares the new encoding with the old one entry by entry. On rel3_eco2's final database
+(2 threads, no router) it re-encoded 86,877 nets as FIXED in 29 s and back as ROUTED in 36 s, every encoding equal
+to the old one but for the wire-type bits; 94 wires with an operation that it does not re-encode (rules, shorts) were
+left as they were. Its comparison was seen to fail while its opcode mask was wrong (``opcode 96 became 64``: the wire
+type is in the high three bits); it was not tried on a corrupted wire.
+
+scripts/trials/fixed_trial.sh ran the first trunk pass of make clock-eco (aef8fad's scripts, patched in a copy so
+that every net the pass does not route is FIXED for the pass and compared after it) on rel3_eco2 at 12 threads:
+
+- ``fixed_trial: 86854 nets fixed, 78 left routed``; after the router ``fixed_trial: 0 of 86854 fixed nets changed
+  by the router``. Without the types, the passes of rel3_clkt rewrote nets beside their blockages (above).
+- 39 trunk nets routed under 72,339 blockages; 3 still off their layers after the pass (clknet_3_5_0_moment_clk,
+  clknet_0_u_det_fifo.g_row[5].row_clk, clknet_0_u_det_fifo.g_row[2].row_clk). rel3_clk's first pass, at 5d0c0f7
+  with 0.1 um windows and 28,687 blockages, left 8.
+- Router report: 1,789 markers, 1,554 of them against the blockages, 212 rail markers on M1 and M2, 2 V5 own-cut
+  markers on routed nets, 21 others on M1, M2, M6 and V5 between nets the pass did not route.
+- 1,620 s for the pass, 1,629 s wall clock; maximum resident set 48.1 GB by /usr/bin/time (the kept encodings of all fixed nets add to the router's
+  about 45 GB), at the machine's limit.
+
+So a pass under blockages can leave every other net as it was, and the clean and repair rounds after each blockage
+pass that the committed make clock-eco needs would then have only the routed nets' own markers to mend. Not yet in the
+flow: keeping a checksum instead of the whole encoding of each fixed net (memory), and the chain built on it.
 
 The layout picture of the clock nets of release_clkr is runs/rel3_clkt.png (``make layout-picture
 FLOW_VARIANT=release_clkr LAYOUT_PICTURE=rel3_clkt``).

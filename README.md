@@ -132,8 +132,8 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
   and with twelve passes of about 23 minutes the command is longer than a session: a blockage pass rewrites nets without guides beside its blockages, so each pass under blockages
   needs a clean and a repair pass after it. Keeping every other net's wires out of the router's reach (the router's
   reader marks a net fixed when its wire is of type FIXED: OpenROAD's drt io.cpp, read, not tried) would remove
-  those rounds; it is not built. `make release-final RELEASE_FINAL=release_clk2` was started at aef8fad at the end
-  of the session; its pass stamps let the same command at the same commit restart at the first unfinished pass.
+  those rounds: in a trial of the first trunk pass with every other net FIXED, the router changed none of 86,854
+  such nets (runs/clock_layers.rst, scripts/trials/fixed_trial.sh). It is not in the flow yet.
 - Utilization stays at 35.5% in the frozen outline (doc/plan.rst, RTL freeze).
 - Hold repair costs about 16,800 buffers: 8,625 in the flow, most on fakeram inputs, and 8,221 in the two ECO rounds,
   most on scan shift paths. Measured on rel3_eco (runs/hold_margin.rst), the endpoints that the ECO held at its 20 ps
