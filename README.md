@@ -71,7 +71,7 @@ bars do not read the project's own pending rows, so the two open items above sta
 | Utilization | 53% starting figure | 35.5%, open (frozen 2:1 outline) | make check-layout, rel3_eco2 |
 | Liberty views against the block's port timing | within 5 ps | 3.11 ps (SS), 1.30 ps (FF) | make check-views, rel3_eco2 |
 | Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,187 | signoff-rel3_eco2 (size) |
-| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in about 24 min (NUM_CORES=4, beside a 12-thread sign-off run) | bash .ci/run in a fresh clone of adef1ef, env -i, empty HOME |
+| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 1,028 s (NUM_CORES=4) | bash .ci/run in a fresh clone of 8c34eed, env -i, empty HOME |
 
 ## Commands
 
