@@ -27,7 +27,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 PYTHON_EXE ?= python3
 
-.PHONY: all ci release release-final clock-eco layout-picture platform synth floorplan place cts grt route finish signoff signoff-run scan-sim-final eco eco-supply check-floorplan tests test-platform test-check-floorplan \
+.PHONY: all ci release release-eco release-final clock-eco layout-picture platform synth floorplan place cts grt route finish signoff signoff-run scan-sim-final eco eco-supply check-floorplan tests test-platform test-check-floorplan \
 	floorplan-image clean-flow check-cases test-model function early test-guards fourstate test-fourstate scan-sim test-scan-sim \
 	check-layout test-check-layout views views-commit check-views check-lef-view check-liberty-views test-views
 
@@ -324,6 +324,9 @@ clock-eco: platform
 # full re-route signoff-release_eco found -2.2 ps at FF (u_det_bank0.u_macro/wd_in[41]), a move of
 # 12.2 ps; 20 ps leaves 7.8 ps above the largest move seen.
 #
+# release is release-eco (the flow, its sign-off run and the two timing ECOs) and then release-final, each a
+# target of its own so that a run can restart from the second.
+#
 # release-final: the clock-layer ECO on $(RELEASE_VARIANT)_eco2 into $(RELEASE_FINAL), then the
 # full sign-off run, recorded (--record) after the hand-off views are written, and the project's
 # own scripts and view checks on that database. The Liberty views need sign-off parasitics and
@@ -335,6 +338,10 @@ RELEASE_FINAL   ?= $(RELEASE_VARIANT)_clk
 RELEASE_HOLD_MARGIN ?= 20
 
 release: platform
+	$(MAKE) --no-print-directory release-eco
+	$(MAKE) --no-print-directory release-final
+
+release-eco: platform
 	-$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)
 	test -s build/signoff/$(RELEASE_VARIANT)/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)/parasitics/FF.spef
 	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
@@ -342,7 +349,6 @@ release: platform
 	test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/FF.spef
 	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT)_eco ECO_VARIANT=$(RELEASE_VARIANT)_eco2 ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
 		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS=hold
-	$(MAKE) --no-print-directory release-final
 
 release-final: platform
 	$(MAKE) --no-print-directory clock-eco ECO_SOURCE=$(RELEASE_VARIANT)_eco2 ECO_VARIANT=$(RELEASE_FINAL)
