@@ -93,6 +93,14 @@ test-stage-stamps:
 test-clock-eco-pass:
 	sh tests/test_clock_eco_pass.sh
 
+# flow/clock_route.tcl's FIXED wires on a small block built from the kit's technology LEF.
+.PHONY: test-fixed-wires
+test-fixed-wires: platform
+	@mkdir -p $(BUILD_DIR)/tests
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef openroad -no_init -exit tests/test_fixed_wires.tcl \
+		>$(BUILD_DIR)/tests/fixed_wires.log 2>&1; grep -E '^(FAIL|ok|Error)' $(BUILD_DIR)/tests/fixed_wires.log; \
+		grep -q '^ok: fixed_wires' $(BUILD_DIR)/tests/fixed_wires.log
+
 # FLOORPLAN CHECK
 check-floorplan: place
 	$(ORFS) vars
@@ -257,49 +265,46 @@ eco: platform
 # CLOCK-LAYER ECO
 # flow/clock_layers.tcl routes again, alone and under hard layers, the clock nets that the router
 # left off their layers (trunks below M5 beyond 1 um of their pins, leaves above M4) on the routed
-# database of ECO_SOURCE, into the variant ECO_VARIANT: two trunk passes under blockages round the
-# wires that were off, a leaf pass, a trunk pass under blockages over the whole box of each net
-# still off, a clean pass (signal nets in the passes' markers routed again), a repair pass on the
-# markers of the clean pass's own report (signal nets in them routed again on their guides), then
-# a fourth trunk pass for the trunk nets with markers of their own cuts in the repair pass's report
-# (their via layer blocked there), with a clean and a repair pass after it, and one more such round
-# (trunk5, clean3, repair3, with the via blockages of both repair reports); a pass with nothing
-# to route leaves its database as it found it and takes about a minute. Each pass is an openroad session of its own,
-# since the router keeps the blockages and layer range of its first call in a session. The clean
-# and repair passes fail unless every clock net is on its layers. A pass whose inputs are
-# unchanged in content (scripts/clock_eco_pass.sh keeps their hashes in a stamp beside its
-# database) does not run again, so a run restarts at the first pass that changed. The final report
-# and GDS follow, as after the timing ECO.
+# database of ECO_SOURCE, into the variant ECO_VARIANT. In every pass the wires of the nets that it
+# does not route are typed FIXED, so the router leaves them as they are, and each such net's wire
+# is compared after the pass (flow/clock_route.tcl); a changed one is listed beside the report
+# (.changed) and routed again by the clean pass. The passes: a trunk pass under blockages round
+# the wires that were off; a leaf pass (M5 blocked over each leaf net off its layers); two trunk
+# passes under blockages over the box of each net still off (CLOCK_REGIONS=nets), which also route
+# again the trunk nets with markers between their own cuts in the last listed report (the router
+# does not cost a net's cuts against its own), with that via layer blocked over every such marker
+# of the listed reports; a clean pass (the signal nets in the passes' markers with a clock net that
+# they routed, and the changed nets, routed again; the routed clock nets given their guides back,
+# so that the router runs with no blockage and its report shows every marker); and a repair pass on
+# the clean pass's report (signal nets in its markers routed again on their guides, the layer of a
+# grid-via marker blocked). A pass with nothing to route leaves its database as it found it and
+# takes about a minute. Each pass is an openroad session of its own, since the router keeps the
+# blockages and layer range of its first call in a session. The clean and repair passes fail unless
+# every clock net is on its layers. A pass whose inputs are unchanged in content
+# (scripts/clock_eco_pass.sh keeps their hashes in a stamp beside its database) does not run
+# again, so a run restarts at the first pass that changed. The final report and GDS follow, as
+# after the timing ECO.
 CLOCK_ECO_REPORTS = $(BUILD_DIR)/reports/asap7/sundog_pcc/$(ECO_VARIANT)
 CLOCK_ECO_LOGS    = $(BUILD_DIR)/logs/asap7/sundog_pcc/$(ECO_VARIANT)
 CLOCK_ECO_PASS    = CLOCK_REPORT=$(CLOCK_ECO_REPORTS)/clock_$(1).rpt CLOCK_PASS=$(2) \
 	CLOCK_IN=$(3) CLOCK_OUT=$(ECO_RESULTS)/6_1_clock_$(1).odb \
 	sh scripts/clock_eco_pass.sh $(ECO_RESULTS) $(CLOCK_ECO_LOGS)/clock_$(1).log $(NUM_CORES)
+CLOCK_ECO_RPT     = $(foreach pass,$(1),$(CLOCK_ECO_REPORTS)/clock_$(pass).rpt)
 
 clock-eco: platform
 	mkdir -p $(ECO_RESULTS) $(CLOCK_ECO_REPORTS) $(CLOCK_ECO_LOGS)
 	cp flow/clock_layers.tcl flow/clock_route.tcl $(ECO_RESULTS)/
 	$(call CLOCK_ECO_PASS,trunk1,trunk,$(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/6_final.odb)
-	$(call CLOCK_ECO_PASS,trunk2,trunk,$(ECO_RESULTS)/6_1_clock_trunk1.odb)
-	$(call CLOCK_ECO_PASS,leaf,leaf,$(ECO_RESULTS)/6_1_clock_trunk2.odb)
-	CLOCK_REGIONS=nets $(call CLOCK_ECO_PASS,trunk3,trunk,$(ECO_RESULTS)/6_1_clock_leaf.odb)
-	CLOCK_MARKERS='$(foreach pass,trunk1 trunk2 leaf trunk3,$(CLOCK_ECO_REPORTS)/clock_$(pass).rpt)' \
+	$(call CLOCK_ECO_PASS,leaf,leaf,$(ECO_RESULTS)/6_1_clock_trunk1.odb)
+	CLOCK_REGIONS=nets CLOCK_MARKERS='$(call CLOCK_ECO_RPT,leaf trunk1)' \
+		$(call CLOCK_ECO_PASS,trunk2,trunk,$(ECO_RESULTS)/6_1_clock_leaf.odb)
+	CLOCK_REGIONS=nets CLOCK_MARKERS='$(call CLOCK_ECO_RPT,leaf trunk1 trunk2)' \
+		$(call CLOCK_ECO_PASS,trunk3,trunk,$(ECO_RESULTS)/6_1_clock_trunk2.odb)
+	CLOCK_MARKERS='$(call CLOCK_ECO_RPT,trunk1 leaf trunk2 trunk3)' \
 		$(call CLOCK_ECO_PASS,clean,clean,$(ECO_RESULTS)/6_1_clock_trunk3.odb)
-	CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_clean.rpt \
+	CLOCK_MARKERS='$(call CLOCK_ECO_RPT,clean)' \
 		$(call CLOCK_ECO_PASS,repair,repair,$(ECO_RESULTS)/6_1_clock_clean.odb)
-	CLOCK_REGIONS=nets CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_repair.rpt \
-		$(call CLOCK_ECO_PASS,trunk4,trunk,$(ECO_RESULTS)/6_1_clock_repair.odb)
-	CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_trunk4.rpt \
-		$(call CLOCK_ECO_PASS,clean2,clean,$(ECO_RESULTS)/6_1_clock_trunk4.odb)
-	CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_clean2.rpt \
-		$(call CLOCK_ECO_PASS,repair2,repair,$(ECO_RESULTS)/6_1_clock_clean2.odb)
-	CLOCK_REGIONS=nets CLOCK_MARKERS='$(CLOCK_ECO_REPORTS)/clock_repair.rpt $(CLOCK_ECO_REPORTS)/clock_repair2.rpt' \
-		$(call CLOCK_ECO_PASS,trunk5,trunk,$(ECO_RESULTS)/6_1_clock_repair2.odb)
-	CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_trunk5.rpt \
-		$(call CLOCK_ECO_PASS,clean3,clean,$(ECO_RESULTS)/6_1_clock_trunk5.odb)
-	CLOCK_MARKERS=$(CLOCK_ECO_REPORTS)/clock_clean3.rpt \
-		$(call CLOCK_ECO_PASS,repair3,repair,$(ECO_RESULTS)/6_1_clock_clean3.odb)
-	cp $(ECO_RESULTS)/6_1_clock_repair3.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_clock_repair.odb $(ECO_RESULTS)/6_1_fill.odb
 	for file in 1_2_yosys.v scan_chains.txt 6_final.sdc; do \
 		cp $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/$$file $(ECO_RESULTS)/; \
 	done
@@ -385,7 +390,7 @@ ci:
 	$(MAKE) --no-print-directory -j3 function fourstate place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory test-check-floorplan
-	$(MAKE) --no-print-directory -j4 scan-sim early test-platform test-guards test-fourstate test-scan-sim test-stage-stamps test-clock-eco-pass
+	$(MAKE) --no-print-directory -j4 scan-sim early test-platform test-guards test-fourstate test-scan-sim test-stage-stamps test-clock-eco-pass test-fixed-wires
 
 check-cases:
 	python3 model/make_cases.py --check
@@ -407,7 +412,7 @@ early: place
 
 # TESTS OF THE PROJECT'S OWN SCRIPTS
 # Each bad input must make its script fail.
-tests: test-platform test-check-floorplan test-guards test-fourstate test-scan-sim test-stage-stamps test-clock-eco-pass
+tests: test-platform test-check-floorplan test-guards test-fourstate test-scan-sim test-stage-stamps test-clock-eco-pass test-fixed-wires
 
 test-platform:
 	@for case in tests/cases/platform_*.tcl; do \

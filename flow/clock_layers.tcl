@@ -22,11 +22,16 @@
 #                     net's own cuts stayed, so a trunk pass with CLOCK_MARKERS follows); every
 #                     other net stays as it is, and every clock net must end on its layers
 #   CLOCK_PASS=clean  the signal nets that share a marker of the passes before (CLOCK_MARKERS, the
-#                     report files) with a clock net that those passes routed lose their wires and
-#                     are routed again; the clock nets that those passes routed keep their wires
+#                     report files) with a clock net that those passes routed, and the signal nets
+#                     in the passes' lists of changed nets, lose their wires and are routed again; the clock nets that those passes routed keep their wires
 #                     and get their guides back, so that the router runs and its report, made with
 #                     no blockage, shows every marker; then every clock net must be on its layers,
 #                     or the pass fails
+#
+# In every pass the wires of the nets that it does not route are typed FIXED for the router and
+# typed ROUTED again after it (clock_route.tcl's fix_wires and unfix_wires); the nets whose wires
+# changed all the same (a wire that is not re-encoded) are listed in CLOCK_REPORT.changed, and the
+# clean and repair passes route them again.
 #
 # Each pass routes its nets in two router iterations (end_iteration here): a pass on the routed
 # block costs about 8 minutes an iteration whatever the number of nets, and its third iteration
@@ -224,13 +229,16 @@ switch -- $::env(CLOCK_PASS) {
             error "clock_layers: CLOCK_MARKERS must name the one report of the pass before"
         }
         set file [lindex $::env(CLOCK_MARKERS) 0]
-        if {![file readable $file]} {
-            error "clock_layers: marker report $file is missing"
+        if {![file readable $file] || ![file readable $file.changed]} {
+            error "clock_layers: marker report $file or its list of changed nets is missing"
         }
         set clocks [dict create]
         foreach net [concat $trunks $leaves] {
             dict set clocks [$net getName] $net
         }
+        set handle [open $file.changed]
+        set changed [read $handle]
+        close $handle
         # Markers on M1 and M2 that name a supply net are the rail spacings that the router finds
         # on wires read again from the database (header); markers on a blockage belong to a
         # pass's own blockages. Neither is repaired here. A supply marker on M3 or above (a via
@@ -286,6 +294,19 @@ switch -- $::env(CLOCK_PASS) {
         dict for {key count} $classes {
             puts "clock_layers: markers of the pass before, $key: $count"
         }
+        # Nets whose wires the pass before changed without routing them (clock_route.tcl's unfix_wires).
+        foreach name $changed {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "clock_layers: the pass before lists changed net $name, which is not in the database"
+            }
+            if {[dict exists $clocks $name]} {
+                dict set mend $name $net
+            } else {
+                dict set signal $name $net
+            }
+        }
+        puts "clock_layers: [llength $changed] nets changed by the pass before without being routed: $changed"
         puts "clock_layers: [dict size $signal] signal nets to route again: [dict keys $signal]"
         puts "clock_layers: [dict size $mend] clock nets to mend in place: [dict keys $mend]"
         set routed [concat [dict keys $signal] [dict keys $mend]]
@@ -339,13 +360,21 @@ switch -- $::env(CLOCK_PASS) {
         }
         # Clock nets that the passes before routed, from their lists.
         set moved [dict create]
+        set changed [dict create]
         foreach file $::env(CLOCK_MARKERS) {
-            if {![file readable $file] || ![file readable $file.nets]} {
-                error "clock_layers: marker report $file or its net list is missing"
+            foreach part [list $file $file.nets $file.changed] {
+                if {![file readable $part]} {
+                    error "clock_layers: marker report $file, its net list or its list of changed nets is missing ($part)"
+                }
             }
             set handle [open $file.nets]
             foreach name [read $handle] {
                 dict set moved $name 1
+            }
+            close $handle
+            set handle [open $file.changed]
+            foreach name [read $handle] {
+                dict set changed $name 1
             }
             close $handle
         }
@@ -354,6 +383,20 @@ switch -- $::env(CLOCK_PASS) {
             dict set clocks [$net getName] 1
         }
         set signal [dict create]
+        # Nets that a pass did not route but whose wires changed in it (not re-encoded as FIXED): a
+        # signal net is routed again here, a clock net is mended like the clock nets that a pass routed.
+        foreach name [dict keys $changed] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "clock_layers: a pass's list of changed nets names $name, which is not in the database"
+            }
+            if {[dict exists $clocks $name]} {
+                dict set moved $name 1
+            } else {
+                dict set signal $name $net
+            }
+        }
+        puts "clock_layers: [dict size $changed] nets changed by the passes without being routed: [dict keys $changed]"
         set classes [dict create]
         foreach file $::env(CLOCK_MARKERS) {
             foreach marker [marker_sources $file] {
@@ -442,6 +485,11 @@ if {![file exists $report]} {
 }
 set handle [open $report.nets w]
 puts $handle [expr {[info exists routed] ? $routed : {}}]
+close $handle
+# Other nets whose wires the router changed (clock_route.tcl's unfix_wires), which the clean pass
+# routes again.
+set handle [open $report.changed w]
+puts $handle [expr {[info exists routed] ? $clock_preroute::changed_nets : {}}]
 close $handle
 puts "clock_layers: $::env(CLOCK_PASS) pass [expr {[clock seconds] - $start}] s"
 write_db $::env(CLOCK_OUT)

@@ -8,7 +8,8 @@
 #
 # The flow uses them in the clock-layer ECO on the routed block (flow/clock_layers.tcl, make
 # clock-eco): a trunk net off its layers is routed again alone under M2-M4 blockages round the
-# wires that were off (local_blockages), a leaf net with the session's routing layers at M2-M4.
+# wires that were off (local_blockages), a leaf net under M5 blockages, and in every pass the
+# other nets' wires are typed FIXED (fix_wires) so that the router leaves them as they are.
 #
 # The trials in scripts/trials/ use them to pre-route the clock nets before the signal nets on a
 # global-routed database:
@@ -513,6 +514,170 @@ proc clock_preroute::marker_nets {report} {
     return $names
 }
 
+# Wires of type FIXED for the nets that a pass does not route. The detailed router's reader marks a
+# net fixed when the first path of its wire is of type FIXED, and does not rip up a fixed net; a
+# net whose guides are only set aside is still rewritten within a worker beside a blockage and its
+# markers are not reported (runs/clock_layers.rst, release_clk). ODB has no call that changes a
+# wire's type, so retype decodes the wire and encodes it again with every path of the given type,
+# then compares the new encoding with the old one entry by entry: the data must be equal and each
+# opcode equal but for its wire-type bits (the high three; the operation is the low five). A wire
+# with an operation that is not re-encoded here (a non-default rule, a short or a virtual wire) is
+# left as it was and counted. Each other net's encoding is kept as a CRC-32 (whole encodings of
+# 86,877 nets took the pass to 48.1 GB in the trial), and after the router each net is typed
+# ROUTED again and its CRC compared: the nets whose wires changed are listed (changed_nets), and
+# the clean pass routes them again.
+proc clock_preroute::wire_text {wire} {
+    set n [$wire length]
+    set text {}
+    for {set i 0} {$i < $n} {incr i} {
+        append text [$wire getOpcode $i] : [$wire getData $i] " "
+    }
+    return $text
+}
+
+proc clock_preroute::wire_crc {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return none }
+    return [zlib crc32 [wire_text $wire]]
+}
+
+# retype NET TYPE: returns 1, or 0 when the wire was left as it was.
+proc clock_preroute::retype {net type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 1 }
+    set n [$wire length]
+    set ops0 {}
+    set data0 {}
+    for {set i 0} {$i < $n} {incr i} {
+        lappend ops0 [$wire getOpcode $i]
+        lappend data0 [$wire getData $i]
+    }
+    set d [odb::dbWireDecoder]
+    $d begin $wire
+    set items {}
+    while 1 {
+        set op [$d next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} break
+        if {$op == $::odb::dbWireDecoder_PATH} {
+            lappend items [list PATH [$d getLayer]]
+        } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+            lappend items [list JUNCTION [$d getJunctionValue]]
+        } elseif {$op == $::odb::dbWireDecoder_POINT} {
+            lappend items [list POINT {*}[lrange [$d getPoint] 0 1] [$d getJunctionId]]
+        } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+            lappend items [list POINT_EXT {*}[lrange [$d getPoint_ext] 0 2] [$d getJunctionId]]
+        } elseif {$op == $::odb::dbWireDecoder_VIA} {
+            lappend items [list VIA [$d getVia] [$d getJunctionId]]
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+            lappend items [list TECH_VIA [$d getTechVia] [$d getJunctionId]]
+        } elseif {$op == $::odb::dbWireDecoder_RECT} {
+            set j [$d getJunctionId]
+            lappend items [list RECT [$wire getData $j] [$wire getData [expr {$j + 1}]] \
+                [$wire getData [expr {$j + 2}]] [$wire getData [expr {$j + 3}]]]
+        } elseif {$op == $::odb::dbWireDecoder_ITERM} {
+            lappend items [list ITERM [$d getITerm]]
+        } elseif {$op == $::odb::dbWireDecoder_BTERM} {
+            lappend items [list BTERM [$d getBTerm]]
+        } else {
+            return 0
+        }
+    }
+    set e [odb::dbWireEncoder]
+    $e begin $wire
+    for {set k 0} {$k < [llength $items]} {incr k} {
+        set item [lindex $items $k]
+        switch -- [lindex $item 0] {
+            PATH { $e newPath [lindex $item 1] $type }
+            JUNCTION {
+                set next [lindex $items [expr {$k + 1}]]
+                if {[lindex $next 0] eq "POINT"} {
+                    $e newPath [lindex $item 1] $type
+                } elseif {[lindex $next 0] eq "POINT_EXT"} {
+                    $e newPathExt [lindex $item 1] [lindex $next 3] $type
+                } else {
+                    error "clock_preroute: [$net getName]: a junction is followed by [lindex $next 0]"
+                }
+                incr k
+            }
+            POINT {
+                set id [$e addPoint [lindex $item 1] [lindex $item 2]]
+                if {$id != [lindex $item 3]} { error "clock_preroute: [$net getName]: point id $id, was [lindex $item 3]" }
+            }
+            POINT_EXT {
+                set id [$e addPoint [lindex $item 1] [lindex $item 2] [lindex $item 3]]
+                if {$id != [lindex $item 4]} { error "clock_preroute: [$net getName]: point id $id, was [lindex $item 4]" }
+            }
+            VIA {
+                set id [$e addVia [lindex $item 1]]
+                if {$id != [lindex $item 2]} { error "clock_preroute: [$net getName]: via id $id, was [lindex $item 2]" }
+            }
+            TECH_VIA {
+                set id [$e addTechVia [lindex $item 1]]
+                if {$id != [lindex $item 2]} { error "clock_preroute: [$net getName]: via id $id, was [lindex $item 2]" }
+            }
+            RECT { $e addRect {*}[lrange $item 1 4] }
+            ITERM { $e addITerm [lindex $item 1] }
+            BTERM { $e addBTerm [lindex $item 1] }
+        }
+    }
+    $e end
+    set wire [$net getWire]
+    set n [$wire length]
+    set ops1 {}
+    set data1 {}
+    for {set i 0} {$i < $n} {incr i} {
+        lappend ops1 [$wire getOpcode $i]
+        lappend data1 [$wire getData $i]
+    }
+    if {$data0 ne $data1 || [llength $ops0] != [llength $ops1]} {
+        error "clock_preroute: [$net getName]: the new encoding differs in its data ([llength $data0] -> [llength $data1] entries)"
+    }
+    foreach a $ops0 b $ops1 {
+        if {$a != $b && ($a & 31) != ($b & 31)} {
+            error "clock_preroute: [$net getName]: opcode $a became $b"
+        }
+    }
+    return 1
+}
+
+# Wires of NETS typed FIXED; returns {net crc fixed} for each net with a wire.
+proc clock_preroute::fix_wires {nets} {
+    set start [clock milliseconds]
+    set state {}
+    set left 0
+    foreach net $nets {
+        if {[$net getWire] eq "NULL"} continue
+        set crc [wire_crc $net]
+        set fixed [retype $net FIXED]
+        if {!$fixed} { incr left }
+        lappend state [list $net $crc $fixed]
+    }
+    puts "clock_preroute: [expr {[llength $state] - $left}] other nets' wires typed FIXED, $left left as they were\
+        (an operation not re-encoded), [expr {[clock milliseconds] - $start}] ms"
+    return $state
+}
+
+# Wires typed ROUTED again; returns the names of the nets whose wires the router changed.
+variable clock_preroute::changed_nets {}
+proc clock_preroute::unfix_wires {state} {
+    set start [clock milliseconds]
+    set changed {}
+    set changed_fixed 0
+    foreach item $state {
+        lassign $item net crc fixed
+        if {$fixed && [$net getWire] ne "NULL"} {
+            retype $net ROUTED
+        }
+        if {[wire_crc $net] ne $crc} {
+            lappend changed [$net getName]
+            if {$fixed} { incr changed_fixed }
+        }
+    }
+    puts "clock_preroute: wires typed ROUTED again, [expr {[clock milliseconds] - $start}] ms;\
+        the router changed [llength $changed] of [llength $state] other nets ($changed_fixed of them fixed)[expr {[llength $changed] ? ": [lrange $changed 0 9]" : ""}]"
+    return $changed
+}
+
 # One pass: routes NETS alone with detailed_route ARGS.
 proc clock_preroute::pass {name nets report args} {
     set block [ord::get_db_block]
@@ -527,6 +692,7 @@ proc clock_preroute::pass {name nets report args} {
         }
     }
     set saved [set_aside $others]
+    set fixed [fix_wires $others]
     set obstructions {}
     if {$name eq "trunk"} {
         set obstructions [trunk_blockages $nets]
@@ -541,6 +707,8 @@ proc clock_preroute::pass {name nets report args} {
     foreach obstruction $obstructions {
         odb::dbObstruction_destroy $obstruction
     }
+    variable changed_nets
+    set changed_nets [unfix_wires $fixed]
     give_back $saved
     if {$failed} {
         error "clock_preroute: the $name pass of detailed_route stopped: $message"

@@ -113,7 +113,7 @@ on release_clkr: clock_layers passes (0 wires off), utilization 35.5%. DRC is th
 sample of 126 windows. Not a release: not one commit.
 
 (21) Trial: the first trunk pass of make clock-eco on rel3_eco2 with every net that it does not route given wires of
-type FIXED (scripts/trials/fixed_trial.sh): the router changed none of the 86,854 fixed nets; 3 of 39 trunk nets
+type FIXED (scripts/trials/fixed_trial.sh at 8c34eed): the router changed none of the 86,854 fixed nets; 3 of 39 trunk nets
 stayed off their layers. One pass only; no sign-off run.
 
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of

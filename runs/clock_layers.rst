@@ -306,14 +306,14 @@ its first pass to free the machine for the trial below; no pass of it finished.
 Trial: the other nets' wires of type FIXED
 ------------------------------------------
 
-scripts/trials/fixed_wires.tcl re-encodes a net's wire with every path of type FIXED or ROUTED (ODB has no call that
+scripts/trials/fixed_wires.tcl (at 8c34eed; its procedures are now in flow/clock_route.tcl) re-encodes a net's wire with every path of type FIXED or ROUTED (ODB has no call that
 changes a wire's type) and compares the new encoding with the old one entry by entry. On rel3_eco2's final database
 (2 threads, no router) it re-encoded 86,877 nets as FIXED in 29 s and back as ROUTED in 36 s, every encoding equal
 to the old one but for the wire-type bits; 94 wires with an operation that it does not re-encode (rules, shorts) were
 left as they were. Its comparison was seen to fail while its opcode mask was wrong (``opcode 96 became 64``: the wire
 type is in the high three bits); it was not tried on a corrupted wire.
 
-scripts/trials/fixed_trial.sh ran the first trunk pass of make clock-eco (aef8fad's scripts, patched in a copy so
+scripts/trials/fixed_trial.sh (at 8c34eed) ran the first trunk pass of make clock-eco (aef8fad's scripts, patched in a copy so
 that every net the pass does not route is FIXED for the pass and compared after it) on rel3_eco2 at 12 threads:
 
 - ``fixed_trial: 86854 nets fixed, 78 left routed``; after the router ``fixed_trial: 0 of 86854 fixed nets changed

@@ -4,8 +4,8 @@
 #   scripts/clock_eco_pass.sh SCRIPT_DIR LOG THREADS
 #
 # The pass reads CLOCK_IN and the scripts clock_layers.tcl and clock_route.tcl in SCRIPT_DIR, and,
-# where set, the marker reports in CLOCK_MARKERS with their net lists; it writes CLOCK_OUT,
-# CLOCK_REPORT and CLOCK_REPORT.nets. A stamp beside CLOCK_OUT holds the SHA-256 of each input,
+# where set, the marker reports in CLOCK_MARKERS with their lists of routed and changed nets; it
+# writes CLOCK_OUT, CLOCK_REPORT, CLOCK_REPORT.nets and CLOCK_REPORT.changed. A stamp beside CLOCK_OUT holds the SHA-256 of each input,
 # the pass settings and the thread count (the router repeats exactly at a fixed count). When the
 # stamp matches and the outputs exist, the pass is current and does not run again; a pass that
 # fails leaves no stamp.
@@ -26,7 +26,7 @@ trap 'rm -f "$want"' EXIT
         echo "input $(basename "$file") $(sha256sum "$file" | cut -d' ' -f1)"
     done
     for file in ${CLOCK_MARKERS:-}; do
-        for part in "$file" "$file.nets"; do
+        for part in "$file" "$file.nets" "$file.changed"; do
             [ -e "$part" ] || { echo "clock_eco_pass: $part is missing" >&2; exit 1; }
             echo "markers $(basename "$part") $(sha256sum "$part" | cut -d' ' -f1)"
         done
@@ -35,7 +35,8 @@ trap 'rm -f "$want"' EXIT
     echo "regions ${CLOCK_REGIONS:-}"
     echo "threads $threads"
 } >"$want"
-if [ -s "$CLOCK_OUT" ] && [ -e "$CLOCK_REPORT" ] && [ -e "$CLOCK_REPORT.nets" ] && [ -e "$stamp" ] \
+if [ -s "$CLOCK_OUT" ] && [ -e "$CLOCK_REPORT" ] && [ -e "$CLOCK_REPORT.nets" ] \
+        && [ -e "$CLOCK_REPORT.changed" ] && [ -e "$stamp" ] \
         && cmp -s "$stamp" "$want"; then
     echo "clock_layers: $(basename "$CLOCK_OUT") is current (inputs unchanged, $stamp)"
     grep '^clock_layers:' "$log" || true

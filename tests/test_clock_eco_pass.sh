@@ -12,7 +12,7 @@ cat >"$work/bin/openroad" <<'STUB'
 #!/bin/sh
 echo run >>"$CLOCK_OUT.runs"
 [ "${STUB_FAIL:-0}" = 1 ] && { echo "clock_layers: stand-in failure"; exit 1; }
-echo db >"$CLOCK_OUT"; : >"$CLOCK_REPORT"; echo {} >"$CLOCK_REPORT.nets"
+echo db >"$CLOCK_OUT"; : >"$CLOCK_REPORT"; echo {} >"$CLOCK_REPORT.nets"; echo {} >"$CLOCK_REPORT.changed"
 echo "clock_layers: stand-in pass"
 STUB
 chmod +x "$work/bin/openroad"
@@ -36,10 +36,15 @@ echo a2 >"$work/scripts/clock_layers.tcl"
 pass 4; [ "$(runs)" = 3 ] || fail "a changed script did not run the pass again"
 pass 8; [ "$(runs)" = 4 ] || fail "a changed thread count did not run the pass again"
 CLOCK_REGIONS=nets pass 8; [ "$(runs)" = 5 ] || fail "a changed CLOCK_REGIONS did not run the pass again"
-echo m >"$work/m.rpt"; echo {} >"$work/m.rpt.nets"
+echo m >"$work/m.rpt"; echo {} >"$work/m.rpt.nets"; echo {} >"$work/m.rpt.changed"
 CLOCK_MARKERS="$work/m.rpt" pass 8; [ "$(runs)" = 6 ] || fail "new marker reports did not run the pass again"
 echo m2 >"$work/m.rpt"
 CLOCK_MARKERS="$work/m.rpt" pass 8; [ "$(runs)" = 7 ] || fail "a changed marker report did not run the pass again"
+echo {net1} >"$work/m.rpt.changed"
+CLOCK_MARKERS="$work/m.rpt" pass 8; [ "$(runs)" = 8 ] || fail "a changed list of changed nets did not run the pass again"
+rm "$work/m.rpt.changed"
+if CLOCK_MARKERS="$work/m.rpt" pass 8; then fail "a missing list of changed nets passed"; fi
+echo {} >"$work/m.rpt.changed"
 rm "$work/m.rpt.nets"
 if CLOCK_MARKERS="$work/m.rpt" pass 8; then fail "a missing marker net list passed"; fi
 rm "$work/in.odb"
