@@ -520,9 +520,9 @@ proc clock_preroute::marker_nets {report} {
 # markers are not reported (runs/clock_layers.rst, release_clk). ODB has no call that changes a
 # wire's type, so retype decodes the wire and encodes it again with every path of the given type,
 # then compares the new encoding with the old one entry by entry: the data must be equal and each
-# opcode equal but for its wire-type bits (the high three; the operation is the low five). A wire
-# with an operation that is not re-encoded here (a non-default rule, a short or a virtual wire) is
-# left as it was and counted. Each other net's encoding is kept as a CRC-32 (whole encodings of
+# opcode equal but for its wire-type bits (the high three; the operation is the low five). A path's
+# non-default rule is re-encoded with it; a wire with an operation that is not re-encoded here (a
+# rule on a junction, a short or a virtual wire) is left as it was and counted. Each other net's encoding is kept as a CRC-32 (whole encodings of
 # 86,877 nets took the pass to 48.1 GB in the trial), and after the router each net is typed
 # ROUTED again and its CRC compared: the nets whose wires changed are listed (changed_nets), and
 # the clean pass routes them again.
@@ -578,6 +578,9 @@ proc clock_preroute::retype {net type} {
             lappend items [list ITERM [$d getITerm]]
         } elseif {$op == $::odb::dbWireDecoder_BTERM} {
             lappend items [list BTERM [$d getBTerm]]
+        } elseif {$op == $::odb::dbWireDecoder_RULE && [lindex $items end 0] eq "PATH" && [llength [lindex $items end]] == 2} {
+            # A path with a non-default rule (the clock nets' rule): re-encoded with its rule.
+            lset items end [list PATH [lindex $items end 1] [$d getRule]]
         } else {
             return 0
         }
@@ -587,7 +590,13 @@ proc clock_preroute::retype {net type} {
     for {set k 0} {$k < [llength $items]} {incr k} {
         set item [lindex $items $k]
         switch -- [lindex $item 0] {
-            PATH { $e newPath [lindex $item 1] $type }
+            PATH {
+                if {[llength $item] == 3} {
+                    $e newPath [lindex $item 1] $type [lindex $item 2]
+                } else {
+                    $e newPath [lindex $item 1] $type
+                }
+            }
             JUNCTION {
                 set next [lindex $items [expr {$k + 1}]]
                 if {[lindex $next 0] eq "POINT"} {

@@ -1,6 +1,6 @@
 # flow/clock_route.tcl's fix_wires and unfix_wires on a block made here from the kit's technology
 # LEF (TECH_LEF): nets with wires of paths, junctions, extended points and tech vias, one with a
-# non-default rule that is not re-encoded. Typed FIXED, the router's reader sees the first path
+# non-default rule on its first path, and one with a rule on a junction, which is not re-encoded. Typed FIXED, the router's reader sees the first path
 # as FIXED; typed ROUTED again, each wire must be as before and none listed as changed; a wire
 # changed while fixed, and the wire left as it was, must each be listed.
 #
@@ -19,7 +19,7 @@ set m2 [$tech findLayer M2]
 set m3 [$tech findLayer M3]
 set via [$tech findVia VIA23]
 if {$m2 eq "NULL" || $m3 eq "NULL" || $via eq "NULL"} { fail "the technology LEF has no M2, M3 or VIA23" }
-proc make_wire {net {rule NULL}} {
+proc make_wire {net {rule NULL} {junction_rule NULL}} {
     global m2 m3 via
     set e [odb::dbWireEncoder]
     $e begin [odb::dbWire_create $net]
@@ -32,7 +32,11 @@ proc make_wire {net {rule NULL}} {
     set j [$e addPoint 2000 0]
     $e addTechVia $via
     $e addPoint 2000 1500
-    $e newPath $j ROUTED
+    if {$junction_rule eq "NULL"} {
+        $e newPath $j ROUTED
+    } else {
+        $e newPath $j ROUTED $junction_rule
+    }
     $e addPoint 2000 0
     $e addPoint 2000 -800 30
     $e end
@@ -48,6 +52,9 @@ set layer_rule [odb::dbTechLayerRule_create $rule $m2]
 $layer_rule setWidth 36
 set ruled [odb::dbNet_create $block r]
 make_wire $ruled $layer_rule
+lappend nets $ruled
+set ruled [odb::dbNet_create $block j]
+make_wire $ruled NULL $layer_rule
 set before [lmap net [concat $nets $ruled] {clock_preroute::wire_text [$net getWire]}]
 
 # Typed FIXED and back, unchanged.
@@ -58,7 +65,7 @@ foreach net $nets {
     $d next
     if {[$d getWireType] ne "FIXED"} { fail "[$net getName]'s first path is [$d getWireType], not FIXED" }
 }
-if {[lindex $state 3 2] != 0} { fail "the wire with a non-default rule was re-encoded" }
+if {[lindex $state 4 2] != 0} { fail "the wire with a rule on a junction was re-encoded" }
 set changed [clock_preroute::unfix_wires $state]
 if {[llength $changed]} { fail "unchanged wires listed as changed: $changed" }
 set after [lmap net [concat $nets $ruled] {clock_preroute::wire_text [$net getWire]}]
@@ -77,5 +84,5 @@ $e end
 odb::dbWire_destroy [$ruled getWire]
 make_wire $ruled
 set changed [clock_preroute::unfix_wires $state]
-if {[lsort $changed] ne {b r}} { fail "listed as changed: $changed, not b and r" }
+if {[lsort $changed] ne {b j}} { fail "listed as changed: $changed, not b and j" }
 puts "ok: fixed_wires types wires FIXED and back unchanged, and lists the wires that changed"

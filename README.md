@@ -85,23 +85,23 @@ the flow through placement, the floorplan check, the scan shift simulation, the 
 their bad inputs, and `signoff run --early` on the placed database.
 
 To rebuild every result from the committed files in an empty build folder (on 12 threads about three hours to
-release_eco2, then the clock-layer ECO, whose passes take about 23 minutes each; with all twelve passes at work the
-whole command takes about eight hours, longer than one working session, see Open items):
+release_eco2, then the clock-layer ECO, six passes of about 25 minutes at most, and the sign-off runs):
 
     make release NUM_CORES=12
 
-It runs the flow to GDS in the variant `release`, its sign-off run, the timing ECO into `release_eco` (20 ps hold
-margin) and its sign-off run, and a second hold round into `release_eco2`; then `make release-final`: the clock-layer
-ECO into `release_clk` (flow/clock_layers.tcl: clock nets off their layers routed again alone under hard layers, then
-clean and repair passes on the router's markers, one openroad session a pass, up to twelve passes of about 23 minutes
-and 45 GB; a pass whose inputs are unchanged in content is not run again), and the full sign-off run (recorded in
-runs/signoff.csv) with the project's own scripts on that database. `make views FLOW_VARIANT=release_clk` then writes the hand-off
-views into build/views/release_clk/. `make release-final` alone restarts from the clock-layer ECO.
+It runs `make release-eco`: the flow to GDS in the variant `release`, its sign-off run, the timing ECO into
+`release_eco` (20 ps hold margin) and its sign-off run, and a second hold round into `release_eco2`; then `make
+release-final`: the clock-layer ECO into `release_clk` (flow/clock_layers.tcl: clock nets off their layers routed
+again alone under hard layers with every other net's wires typed FIXED, then a clean and a repair pass on the
+router's markers; one openroad session a pass, six passes of up to about 25 minutes and 45 GB; a pass whose inputs
+are unchanged in content is not run again), a sign-off run for the parasitics, the hand-off views into
+build/views/release_clk/, and the full sign-off run (recorded in runs/signoff.csv) with the project's own scripts and
+the view checks on that database. `make release-final` alone restarts from the clock-layer ECO.
 
 Other targets: the flow stages `make synth`, `place`, `cts`, `grt`, `route`, `finish` (each restarts from the first
 stage whose inputs changed in content), `make signoff` (sign-off and own scripts on the final database), `make eco`, `make clock-eco`,
 `make layout-picture` (runs/ picture from the flow's final clock picture, with ImageMagick),
-`make check-layout`, `make scan-sim-final`, `make fourstate`, `make check-views`, and `make tests`,
+`make check-layout`, `make scan-sim-final`, `make fourstate`, `make check-views`, and `make tests` (with `make test-fixed-wires`),
 `make test-check-layout` and `make test-views` (each own check on its bad inputs).
 
 ## Tools
