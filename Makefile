@@ -335,9 +335,8 @@ clock-eco: platform
 # release-final: the clock-layer ECO on $(RELEASE_VARIANT)_eco2 into $(RELEASE_FINAL), then the
 # full sign-off run, recorded (--record) after the hand-off views are written, and the project's
 # own scripts and view checks on that database. The Liberty views need sign-off parasitics and
-# the recorded run compares the committed views with the built ones, so a first sign-off run of
-# the final variant gives the parasitics (its verdict fails on the views still missing) before
-# the views are written. It is a target of its own so that a run can restart from it.
+# the recorded run compares the committed views with the built ones, so sign-off's parasitics
+# group, run alone on the final variant, gives the parasitics before the views are written. It is a target of its own so that a run can restart from it.
 RELEASE_VARIANT ?= release
 RELEASE_FINAL   ?= $(RELEASE_VARIANT)_clk
 RELEASE_HOLD_MARGIN ?= 20
@@ -357,7 +356,8 @@ release-eco: platform
 
 release-final: platform
 	$(MAKE) --no-print-directory clock-eco ECO_SOURCE=$(RELEASE_VARIANT)_eco2 ECO_VARIANT=$(RELEASE_FINAL)
-	-$(MAKE) --no-print-directory -o finish signoff-run FLOW_VARIANT=$(RELEASE_FINAL)
+	signoff run signoff/sundog_pcc.toml -D variant=$(RELEASE_FINAL) -j $(NUM_CORES) --only parasitics --out build/signoff/$(RELEASE_FINAL)
+	test -s build/signoff/$(RELEASE_FINAL)/parasitics/SS.spef && test -s build/signoff/$(RELEASE_FINAL)/parasitics/FF.spef
 	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RELEASE_FINAL)
 	$(MAKE) --no-print-directory -k -o finish signoff check-views FLOW_VARIANT=$(RELEASE_FINAL) SIGNOFF_FLAGS=--record
 

@@ -94,7 +94,7 @@ It runs `make release-eco`: the flow to GDS in the variant `release`, its sign-o
 release-final`: the clock-layer ECO into `release_clk` (flow/clock_layers.tcl: clock nets off their layers routed
 again alone under hard layers with every other net's wires typed FIXED, then a clean and a repair pass on the
 router's markers; one openroad session a pass, six passes of up to about 25 minutes and 45 GB; a pass whose inputs
-are unchanged in content is not run again), a sign-off run for the parasitics, the hand-off views into
+are unchanged in content is not run again), sign-off's parasitics group alone, the hand-off views into
 build/views/release_clk/, and the full sign-off run (recorded in runs/signoff.csv) with the project's own scripts and
 the view checks on that database. `make release-final` alone restarts from the clock-layer ECO.
 
