@@ -5,11 +5,11 @@ sundog_pcc,core_area_um2,59161.1
 sundog_pcc,die_area_um2,60280.3
 sundog_pcc,excepted_endpoints,2472
 sundog_pcc,exceptions,20
-sundog_pcc,hold_slack_ns,0.017538
+sundog_pcc,hold_slack_ns,0.017679
 sundog_pcc,max_delays_ns,1.25
 sundog_pcc,period_ns,1.25
-sundog_pcc,power_mw,49.0929
-sundog_pcc,setup_slack_ns,0.042617
+sundog_pcc,power_mw,49.0927
+sundog_pcc,setup_slack_ns,0.042536
 sundog_pcc,synth_cells,66187
 sundog_pcc,timed_endpoints,56825
-sundog_pcc,wire_length_um,414839
+sundog_pcc,wire_length_um,414849

@@ -1,0 +1,76 @@
+Release build with the fixed-wire clock-layer ECO (runs rel5, rel5_eco, rel5_eco2, rel5_clk)
+==========================================================================================
+
+The build folder of earlier sessions was gone, so every result was built again from committed files in an empty
+build folder (/work/rel, a worktree with its own build folder under /var/cache), in two make calls:
+
+- ``make release-eco NUM_CORES=12`` at commit 7b977b9, 02:53 to 05:13 on 2026-12-24: the flow to GDS in the variant
+  release, its sign-off run, the timing ECO into release_eco, its sign-off run and the second hold round into
+  release_eco2 (``make release`` is release-eco then release-final since 7b977b9).
+- ``make release-final NUM_CORES=12`` at commit 6b2be6e, from 05:13: the clock-layer ECO into release_clk with the
+  passes below, sign-off's parasitics group alone, the views, and the recorded sign-off run with the project's own
+  scripts and view checks.
+
+Between the two commits only the clock-layer ECO, the release-final recipe, a test target and records changed
+(``git diff --stat 7b977b9 6b2be6e``: Makefile, README.md, flow/clock_layers.tcl, flow/clock_route.tcl,
+scripts/clock_eco_pass.sh, tests/, runs/, and the two trial scripts removed). No input of the flow stages or of the
+timing ECO changed (flow/clock_layers.tcl and flow/clock_route.tcl are not stage inputs in scripts/stage_stamps.py,
+and the release-eco recipe is the same), so the result is the one that ``make release`` at 6b2be6e gives. This
+record calls the variants rel5, rel5_eco, rel5_eco2 and rel5_clk. Figures were read from the make logs, the stage
+logs and the sign-off reports, which are not committed.
+
+Flow and timing ECO (rel5, rel5_eco, rel5_eco2)
+-----------------------------------------------
+
+================================= =============================================================================
+Step                              Result
+================================= =============================================================================
+Synthesis to GDS (rel5)           02:53 to 03:33; detailed route 19 min 13 s on 12 threads, peak 38.9 GB, 0 markers
+signoff-rel5                      SIGNOFF FAIL as the ECO expects: hold -11.9 ps (func, FF) and -37.8 ps (shift,
+                                  SS), one slew pin, setup +42.8 ps, cell area 10,659 um2, 48.98 mW
+Timing ECO (rel5_eco)             8,123 hold buffers, every net routed again; GDS at 04:21
+signoff-rel5_eco                  SIGNOFF FAIL on slack only: hold -1.35 ps at u_det_bank2.u_macro/wd_in[59] (FF),
+                                  setup +41.0 ps, cell area 11,252 um2, 49.09 mW
+Second hold round (rel5_eco2)     98 hold buffers, every net routed again; GDS at 05:08
+================================= =============================================================================
+
+Every figure here equals the one of rel3, rel3_eco and rel3_eco2 (runs/release3.rst): the flow repeats exactly at
+12 threads. The SPEF that sign-off's parasitics group wrote alone on rel5 (``signoff run ... -D variant=release
+--only parasitics -j 2 --out <scratch>``, 244 s) equals the full run's SS and FF files but for the date line, so
+release-final now takes the views' parasitics from that group alone.
+
+Clock-layer ECO (rel5_clk)
+--------------------------
+
+Each pass types the wires of every net that it does not route FIXED (flow/clock_route.tcl's fix_wires; a path's
+non-default rule is re-encoded with it), keeps a CRC-32 of each such wire, and after the router types them ROUTED
+again and compares (unfix_wires). Before the run, on rel5's routed database (2 threads, no router), all 78,565 nets
+were typed FIXED and back with every CRC equal, the 90 clock nets with the clock rule among them (40 s, 0.75 GB);
+make test-fixed-wires checks the same on a small block and was seen to fail with the CRC comparison removed, with
+the wire type left ROUTED, and with a junction's point read twice.
+
+Passes of ``make release-final`` (logs build/flow/logs/.../release_clk/clock_*.log; peak is the router's own figure):
+
+========= =========================================== =========== ======= ======= ======================= =============================================
+Pass      Nets routed                                 Blockages   Time s  Peak GB Other nets changed      Router's markers after the pass
+========= =========================================== =========== ======= ======= ======================= =============================================
+trunk1    39 trunk nets off (round their wires)       72,339      1,414   46.6    0 of 86,932 (all FIXED) 4: 3 V5 own-cut, 1 M6 on one of those nets;
+                                                                                                          3 trunk nets still off
+leaf      4 leaf nets off (M5 blocked)                445         1,255   44.9    0 of 86,967             none
+trunk2    3 trunk nets off and 3 with own-cut markers 98,135 and  1,374   46.0    0 of 86,965             2 V5 cuts in the via blockages (Cut Short
+          (their pin boxes grown by 3 um)             3 on V5                                             against a blockage); 0 trunk nets off
+trunk3    none (no net off, no own-cut marker)        none        0       -       -                       -
+clean     43 clock nets of the passes, with guides    none        1,150   44.1    0 of 86,928             73: 69 between clock wires and the rails on
+                                                                                                          M1 and M2, 2 between nets on M2 (one with
+                                                                                                          signal net _038038_), 1 between a cell and
+                                                                                                          a clock net on M1, 1 at a grid via on M3
+repair    1 signal net (_038038_), 3 clock nets mended    none        1,171   44.0    0 of 86,967             14: 11 between clock wires and the rails on
+          in place                                                                                        M1 and M2, 1 at a grid via on M3, 1 on M2
+                                                                                                          between two clock nets, 1 between a clock
+                                                                                                          gate cell and a balance net on M1
+========= =========================================== =========== ======= ======= ======================= =============================================
+
+Blockages are routing obstructions (M2-M4 for trunk passes, M5 for the leaf pass, V5 over own-cut markers). "Other
+nets changed" is unfix_wires's count: in every pass the router left every fixed wire as it was, so no clean or repair
+round was needed for collateral changes, and the six passes took 6,364 s (1 h 46 min) where the twelve-pass chain of
+rel3_clkt took about 4.6 hours. After the repair pass every clock net is on its layers (the pass's own check).
