@@ -5,9 +5,13 @@ Sundog-PCC is placed in the chip as one hard macro. It is a flat ASAP7 block wit
 trees and scan chains, and a supply mesh up to M9. The chip connects the two dsp_clk streams, three clock pins, two
 resets, the test controls and the M9 supply straps, and it places the block as it was built.
 
-Unless another run is named, the figures here come from release 1.0, run rel3_eco2, and its sign-off run
-signoff-rel3_eco2, which ended in SIGNOFF PASS (runs/release3.rst). The block has 66,187 cells after synthesis and
-87,266 logic cells after the timing ECOs (make check-layout on rel3_eco2).
+The block handed off is release 1.1, run rel5_clk, whose recorded sign-off run signoff-rel5_clk ended in SIGNOFF PASS
+(runs/release5.rst). It has release 1.0's cells and pins (run rel3_eco2, signoff-rel3_eco2, runs/release3.rst: the
+flow and the timing ECOs repeated exactly), with the clock nets that left their layers routed again by the
+clock-layer ECO. Unless another run is named, the figures here come from release 1.0; signoff-rel5_clk gave setup
++42.5 ps (release 1.0: +42.6), hold +17.7 ps at SS (+17.5), +29.6 ps at TT and +19.5 ps at FF (the same), the same
+IR drops (1.22% VDD, 1.39% VSS) and power within 0.01 mW. The block has 66,187 cells after synthesis and 87,266 logic cells after the timing
+ECOs (make check-layout on rel3_eco2 and on rel5_clk).
 
 Outline and placement
 ---------------------
@@ -209,8 +213,8 @@ temperatures are those of the kit's Liberty headers.
 Views
 -----
 
-``make views FLOW_VARIANT=release_eco2`` writes the views of the signed-off database into build/views/release_eco2/,
-and ``make check-views`` checks them. The LEF and both Liberty views of release 1.0 are committed under views/.
+``make views FLOW_VARIANT=release_clk`` writes the views of the signed-off database into build/views/release_clk/,
+and ``make check-views`` checks them. The LEF and both Liberty views of release 1.1 (rel5_clk) are committed under views/; the LEF is release 1.0's.
 doc/plan.rst (Hand-off views) gives how they are written and the 5 ps tolerance of the Liberty check.
 
 ============================ ========================================================================================
@@ -256,10 +260,10 @@ The kit's fakeram macros have one typical Liberty view and no layout. These figu
 Known weaknesses
 ----------------
 
-- 58 routed clock wires leave their layer ranges (make check-layout on rel3_eco2): trunk wire 5.9 um on M2, 3.5 um on
-  M3 and 55.8 um on M4, and leaf wire 0.4 um on M5. The detailed router leaves the trunks' M5 and M6 guides for short
-  M4 steps and for links that run out of a pin's gcell (runs/clock_layers.rst). Sign-off passes, but the project's
-  clock-layer check fails and stays in signoff/pending.
+- In release 1.0, 58 routed clock wires left their layer ranges (make check-layout on rel3_eco2): the detailed router
+  leaves the trunks' M5 and M6 guides for short M4 steps (runs/clock_layers.rst). Release 1.1 routes those nets again
+  in a clock-layer ECO after the timing ECO, and make check-layout on rel5_clk finds none off. The fix is an ECO on
+  the routed block, not a change of the router's own pass.
 - Utilization is 35.5% (make check-layout on rel3_eco2) against the 53% starting figure. A turned cell table has no pin
   access with the kit's abstract, so it stands unturned, and the 2:1 core that holds it is the frozen outline.
 - Hold repair adds many buffers. In rel3 the flow inserted 7,995 at the tree, 372 in the shift step and 258 at global

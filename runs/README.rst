@@ -34,6 +34,10 @@ rel4        0cc583d  detailed (18) -        -        -        0          -     -
 rel3_clk    7b2e3c7  clock ECO(19) +43 (19) 0        +18 (19) -          10    20,979       clock_layers.rst
 rel3_clkt   (20)     clock ECO(20) +43 (20) 0        +18 (20) -          0     20,979       clock_layers.rst
 fixed1      aef8fad  clock (21)    -        -        -        -          -     -            clock_layers.rst
+rel5        7b977b9  GDS           +43 (22) 0        -12 (22) 0          0     20,366       release5.rst
+rel5_eco    7b977b9  timing ECO    +41 (22) 0        -1 (22)  -          0     20,959       release5.rst
+rel5_eco2   7b977b9  hold ECO (23) -        -        -        -          -     20,979       release5.rst
+rel5_clk    6b2be6e  clock ECO(24) +43 (24) 0        +18 (24) -          0     20,979       release5.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -116,5 +120,16 @@ sample of 126 windows. Not a release: not one commit.
 type FIXED (scripts/trials/fixed_trial.sh at 8c34eed): the router changed none of the 86,854 fixed nets; 3 of 39 trunk nets
 stayed off their layers. One pass only; no sign-off run.
 
+(22) make release-eco at 7b977b9 in an empty build folder (runs/release5.rst), judged by its sign-off runs signoff-rel5
+and signoff-rel5_eco; every figure equals rel3's and rel3_eco's.
+
+(23) The second hold round of make release-eco at 7b977b9 (98 hold buffers); release-eco makes no sign-off run of it.
+Area is rel5_clk's, whose cells it has.
+
+(24) make release-final at 6b2be6e on rel5_eco2: the clock-layer ECO with every other net's wires typed FIXED (six
+passes, no cell changed), then views and the recorded sign-off run at 6b46295 (the committed views of this run; same
+database): signoff-rel5_clk, SIGNOFF PASS with 29 passed. make check-layout: clock_layers passes (0 wires off),
+utilization 35.5% (listed). DRC is the deck's count in judged rules.
+
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
-run signoff-rel3_eco2, the last run with --record.
+run signoff-rel5_clk, the last run with --record.

@@ -334,6 +334,17 @@ The layout picture of the clock nets of release_clkr is runs/rel3_clkt.png (``ma
 FLOW_VARIANT=release_clkr LAYOUT_PICTURE=rel3_clkt``).
 
 
+FIXED wires in the flow (release rel5_clk)
+------------------------------------------
+
+Since acb65b6 every clock-layer pass types the other nets' wires FIXED (flow/clock_route.tcl's fix_wires, with a
+CRC-32 of each wire compared after the router) and the chain is six passes: trunk1, leaf, trunk2 and trunk3 (pin
+boxes, with via blockages over own-cut markers), clean, repair. In make release-final at 6b2be6e on rel5_eco2 the
+router changed no fixed wire in any pass; trunk2 left no trunk net off and no own-cut marker (its report lists two V5
+cuts inside its via blockages, and the clean pass's report, made without blockages, lists no V5 marker); trunk3 had
+nothing to route; the six passes took 1 h 46 min. The recorded sign-off run on the result, signoff-rel5_clk, ended in
+SIGNOFF PASS, and make check-layout's clock_layers passes there (runs/release5.rst).
+
 Pin access reach
 ----------------
 

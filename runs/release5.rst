@@ -74,3 +74,79 @@ Blockages are routing obstructions (M2-M4 for trunk passes, M5 for the leaf pass
 nets changed" is unfix_wires's count: in every pass the router left every fixed wire as it was, so no clean or repair
 round was needed for collateral changes, and the six passes took 6,364 s (1 h 46 min) where the twelve-pass chain of
 rel3_clkt took about 4.6 hours. After the repair pass every clock net is on its layers (the pass's own check).
+
+After the passes make clock-eco wrote the final report and GDS (by 07:06). Sign-off's parasitics group alone (183 s on
+12 threads) gave the parasitics, make views wrote the views (07:06 to 07:10), and the recorded sign-off run
+(signoff-rel5_clk, first try) and the project's own scripts followed. That run failed only rebuilt: the committed views
+were release 1.0's, and the new Liberty files differ from them (752 entries in SS and 803 in FF, among them the order
+of the related_pin groups of the clu_data outputs; the LEF is the same byte for byte). make check-views passed on the
+new views (LEF equal to the database and the pin order; Liberty within 3.11 ps at SS and 1.30 ps at FF of the
+block's port timing, tolerance 5 ps). The new views were committed (6b46295) and the last step of release-final ran
+again at that commit on the same database.
+
+Sign-off (signoff-rel5_clk)
+---------------------------
+
+``make -k -o finish signoff check-views FLOW_VARIANT=release_clk NUM_CORES=12 SIGNOFF_FLAGS=--record`` at 6b46295,
+07:30 to 07:45 (sign-off) and to 07:50 (own scripts)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sundog_pcc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+============================================ ==================================================================
+Figure                                       signoff-rel5_clk
+============================================ ==================================================================
+Setup, func SS                               +42.5 ps (shift SS +406.9 ps)
+Hold, func and shift                         +17.7 ps SS, +29.6 ps TT, +19.5 ps FF
+Static IR drop                               1.2156% VDD (8.51 mV), 1.3873% VSS (9.71 mV)
+Clock skew (sign-off), clock slew TT         58.7 ps; 59.1 ps (at most 60)
+Router markers, DRC deck                     0; 0 judged markers (the deck's sample of windows)
+Cell area, cells                             11,272 um2, 87,266 placed cells
+Power (workload activity)                    49.09 mW, 35.65 mW of it in the macros
+Equivalence with the synthesized netlist     11,017 of 11,017 registers proved
+============================================ ==================================================================
+
+Own scripts, in the same make call:
+
+- scan-sim-final: ``PASS: 11013 flops in 8 chains shifted 1524 cycles``.
+- fourstate: ``FOURSTATE PASS: control outputs known over 1651 dsp_clk edges, status reply known and as reset``.
+- check-layout: **clock_layers passes** (``324 trunk and 1119 leaf nets: trunks on M5 and above, leaves on M4 and
+  below``); clock_skew passes (core_clk 62.3 ps SS, 47.0 ps FF; dsp_clk 19.2 ps SS, 27.3 ps FF); slvt_share 4.9%;
+  outline passes; utilization fails at 35.5% against 53% (the row in signoff/pending). The target therefore ended
+  with an error, as written.
+- check-views: LEF VIEW PASS, LIBERTY VIEW SS PASS, LIBERTY VIEW FF PASS.
+
+Clock layers before and after
+-----------------------------
+
+========================= ============ ===================================================================
+Database                  Wires off    Check
+========================= ============ ===================================================================
+rel3_eco2 (release 1.0)   58           make check-layout at 4bb156b (runs/release3.rst)
+rel5_clk                  0            make check-layout at 6b46295, this run
+========================= ============ ===================================================================
+
+rel5_eco2 was not judged by make check-layout in this run; its flow and ECO figures equal rel3_eco2's (above).
+
+Hold buffers, area and power
+----------------------------
+
+The flow and the timing ECO are those of release 1.0, and so are their figures: 8,625 hold buffers in the flow, 8,123
+in the ECO and 98 in the second round; cell area 10,659, 11,252 and 11,272 um2; power 48.98, 49.09 and 49.09 mW
+(signoff-rel5, signoff-rel5_eco, signoff-rel5_clk). The clock-layer ECO changed no cell. The hold margin is still 20
+ps (runs/hold_margin.rst) and the gate balance is still done in the timing ECO (runs/gate_balance.rst).
+
+What was not done
+-----------------
+
+- Hold margin from measurement with estimated parasitics for new and split nets, and gate balance in the tree stage
+  (both open; the flow and ECO were not changed in this run so that the release repeats release 1.0's stages).
+- make check-layout was not run on rel5_eco2 and no sign-off run was made of rel5_eco2 alone; release-eco does not
+  make one.
+- The router's M1/M2 rail markers and the one grid-via marker on M3 that the repair pass's report still lists were
+  not judged by this project's scripts; sign-off's routing check and the DRC deck passed the database.
