@@ -121,6 +121,19 @@ Own scripts, in the same make call:
   with an error, as written.
 - check-views: LEF VIEW PASS, LIBERTY VIEW SS PASS, LIBERTY VIEW FF PASS.
 
+Release run of the sign-off command
+-----------------------------------
+
+``signoff run signoff/sundog_pcc.toml -D variant=release_clk --release -j 12 --out build/signoff/release_clk_release``
+ran on rel5_clk at commit 29c59ef (the recorded figures committed), 07:51 to 08:05::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS sundog_pcc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars do not read the project's own pending rows, so the utilization row stands beside that verdict.
+
 Clock layers before and after
 -----------------------------
 

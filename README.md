@@ -23,7 +23,8 @@ FIXED for the router, put every clock net on its layers in six passes (1 h 46 mi
 recorded sign-off run **signoff-rel5_clk ended in SIGNOFF PASS** (29 passed, lock, rebuilt, routing and drc among
 them; not applicable: frozen, antenna, levels, faults, record), in both modes at every corner, after the views of
 this database were committed (6b46295) and the last step of release-final ran again at that commit. runs/signoff.csv
-holds its figures. The project's own scripts pass on rel5_clk, clock_layers among them (0 wires off), except
+holds its figures. `signoff run signoff/sundog_pcc.toml -D variant=release_clk --release` at 29c59ef, with those
+figures committed, also ended in **SIGNOFF PASS** (30 passed, record among them). The project's own scripts pass on rel5_clk, clock_layers among them (0 wires off), except
 utilization (35.5% against the 53% starting figure), which stands in signoff/pending with its cause.
 
 Release 1.0 (tag v1.0, rel3_eco2, runs/release3.rst) had the same flow and timing ECO and 58 clock wires off their
