@@ -52,7 +52,7 @@ session's hold view and the clock gate arrivals in runs/release4.rst, runs/hold_
 | Utilization | 53% starting figure | 35.5%, open (frozen 2:1 outline) | make check-layout, rel5_clk |
 | Liberty views against the block's port timing | within 5 ps | 3.11 ps (SS), 1.30 ps (FF) | make check-views, rel5_clk |
 | Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,187 | signoff-rel5_clk (size) |
-| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 1,096 s (NUM_CORES=4) | bash .ci/run in a fresh clone of 6b2be6e, env -i, empty HOME |
+| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 904 s (NUM_CORES=4) | bash .ci/run in a fresh clone of 5296e52, env -i, empty HOME |
 
 ## Commands
 
