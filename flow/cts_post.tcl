@@ -14,6 +14,11 @@ set_propagated_clock [all_clocks]
 # clocked up to 170 ps before the ungated flops of their domain. Each gate moves to the net
 # of the ungated tree whose arrival, plus the gate's own subtree, meets the ungated flops'
 # mean arrival, taking the nearest such net within a 15 ps window.
+# Arrivals are estimated with the routed trunk wires' own figures, not M5's layer values: the
+# double-spaced clock nets of 50 to 94 um on M5 and M6 extract at 15.2 to 15.6 ohm/um and 0.09
+# to 0.13 fF/um, against M5's 0.172 fF/um, and on M5's values the weak ICGx1 gates came out up
+# to 38 ps later than the extracted tree puts them (runs/gate_balance.rst).
+set_wire_rc -clock -resistance 0.0155 -capacitance 0.105
 estimate_parasitics -placement
 
 proc pin_arrival {inst pin} {
