@@ -9,9 +9,9 @@
 # The shift round goes first, since its 10 ns period gives the hold repair no setup bound, and
 # the func round then repairs setup at 800 MHz.
 #
-# Parasitics: every net whose connections differ from the source database (new nets, and nets
-# split or joined by a buffer) gets a placement estimate in place of the SPEF's, in every round
-# and in the resizer's own updates. The SPEF gives such a net either no wires (a new net) or the
+# Parasitics: every signal net whose connections differ from the source database (new nets, and
+# nets split or joined by a buffer) gets a placement estimate in place of the SPEF's, in every
+# round and in the resizer's own updates. The SPEF gives such a net either no wires (a new net) or the
 # wires of the old whole net under its name, which put write-data nets split across the four
 # detection banks 23 to 28 ps off sign-off's hold slack.
 #
@@ -82,16 +82,25 @@ proc load_mode {mode} {
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
     est::set_parasitics_src placement
-    set nets [changed_nets]
-    foreach name $nets {
+    set nets {}
+    set clock_nets 0
+    foreach name [changed_nets] {
+        # Clock nets keep the SPEF's wires. A balance buffer stands 2 um from its gate, so the
+        # split net's old wire is right but for that stub, while the kit's clock RC (51 ohm/um)
+        # puts routed trunks tens of ps late.
+        if {[[[ord::get_db_block] findNet $name] getSigType] eq "CLOCK"} {
+            incr clock_nets
+            continue
+        }
         set net [sta::find_net $name]
         if {$net eq "NULL" || $net eq ""} {
             error "eco.tcl: changed net $name not found by the timer"
         }
         est::estimate_parasitic_net $net
+        lappend nets $name
     }
     sta::delays_invalid
-    puts "eco: $mode mode, [llength $nets] changed nets on estimated parasitics"
+    puts "eco: $mode mode, [llength $nets] changed nets on estimated parasitics, $clock_nets changed clock nets on the SPEF's"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
