@@ -68,17 +68,9 @@ proc load_mode {mode} {
     if {[info exists ::clock_arrival::referenced]} {
         set ::clock_arrival::referenced {}
     }
-    switch -- $mode {
-        shift {
-            read_sdc $::env(SHIFT_SDC_FILE)
-        }
-        func {
-            read_sdc $::env(FUNC_SDC_FILE)
-            # scan_en free, so that shift paths (Q to SI) get hold repair in this mode too.
-            unset_case_analysis [get_ports scan_en]
-        }
-    }
-    set_propagated_clock [all_clocks]
+
+    # Parasitics go in before the SDC, since its input delays count from a reference register
+    # picked at the mean clock arrival when the SDC is read.
     read_spef -corner slow $::env(ECO_SPEF_SLOW)
     read_spef -corner fast $::env(ECO_SPEF_FAST)
     est::set_parasitics_src placement
@@ -99,6 +91,18 @@ proc load_mode {mode} {
         est::estimate_parasitic_net $net
         lappend nets $name
     }
+
+    switch -- $mode {
+        shift {
+            read_sdc $::env(SHIFT_SDC_FILE)
+        }
+        func {
+            read_sdc $::env(FUNC_SDC_FILE)
+            # scan_en free, so that shift paths (Q to SI) get hold repair in this mode too.
+            unset_case_analysis [get_ports scan_en]
+        }
+    }
+    set_propagated_clock [all_clocks]
     sta::delays_invalid
     puts "eco: $mode mode, [llength $nets] changed nets on estimated parasitics, $clock_nets changed clock nets on the SPEF's"
     report_worst_slack -max

@@ -11,9 +11,9 @@ foreach file [concat $libs $::env(ADDITIONAL_LIBS)] {
 read_db $::env(HOLD_DB)
 set ::env(SIGNOFF_ROLE) $::env(HOLD_ROLE)
 set ::clock_tree_built 1
+read_spef $::env(HOLD_SPEF)
 read_sdc constraints/$::env(HOLD_MODE).sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(HOLD_SPEF)
 # The kit's libraries give time in ps, in which slacks are read and written here.
 set limit $::env(HOLD_LIMIT)
 set out [open $::env(HOLD_OUT) w]
