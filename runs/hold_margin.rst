@@ -102,3 +102,26 @@ shift), not for the input ports in shift mode. Two changes follow and have not r
 SPEF's parasitics (a balance buffer stands 2 um from its gate, so the split net's old wire is right but for that
 stub), and the ECO session and hold_view.tcl read the parasitics before the mode's SDC, so that the reference
 register is picked on the routed view.
+
+Reference register picked on the routed view (rel6_eco, again)
+--------------------------------------------------------------
+
+scripts/hold_view.tcl at ac83c89 reads the SPEF before the mode's SDC. It ran twice on 2 threads on rel6_eco's final
+database and signoff-rel6_eco's parasitics, shift mode at SS and at FF, and its lists were set against those of the
+earlier order (build/hold_gap/release_eco of make release at a0958fc), endpoint by endpoint:
+
+=================================== =========== ===========
+Figure                              shift, SS   shift, FF
+=================================== =========== ===========
+Worst hold slack, SDC before SPEF   -24.89 ps   -24.75 ps
+Worst hold slack, SPEF before SDC   -19.60 ps   +1.66 ps
+signoff-rel6_eco's worst            -19.6 ps    +1.7 ps
+Endpoints that moved by over 0.5 ps 325         330
+Largest move                        +5.3 ps     +26.4 ps
+=================================== =========== ===========
+
+Both worst figures now equal sign-off's, and the same endpoints lead (u_det_fifo.g_row[7].row_data[16] at SS,
+scan_in[0] into u_clu_fifo.g_row[7].row_data[8]/SI at FF). No endpoint moved the other way. So the order was the
+cause of the input-port offsets on sign-off's side, and make hold-gap's sign-off side is sign-off's view with it.
+The ECO session (flow/eco.tcl load_mode) reads the parasitics before the SDC in the same way from ac83c89, and
+keeps the SPEF's wires on changed clock nets; its own gap on input paths is measured by the next make release.
