@@ -41,6 +41,7 @@ rel5_clk    6b2be6e  clock ECO(24) +43 (24) 0        +18 (24) -          0     2
 rel6        a0958fc  GDS (25)      +43 (25) 0        -12 (25) 0          0     20,366       release6.rst
 rel6_eco    a0958fc  timing ECO    +44 (25) 0        -20 (25) -          0     20,550       release6.rst
 rel6_eco2   a0958fc  hold ECO (26) -        -        -        -          -     20,558       release6.rst
+rel6_clk    f144b37  clock ECO(27) +41 (27) 0        +13 (27) -          0     20,558       release6.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -140,5 +141,9 @@ fast corner passed there.
 
 (26) The second hold round of make release at a0958fc (95 hold buffers); no sign-off run of it alone.
 
+(27) make release-final at a0958fc on rel6_eco2 (the clock-layer ECO), then the recorded sign-off run at f144b37 (the
+committed views of this run; same database): signoff-rel6_clk, SIGNOFF PASS with 29 passed. make check-layout:
+clock_layers passes (0 wires off), utilization 34.7% (listed).
+
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
-run signoff-rel5_clk, the last run with --record.
+run signoff-rel6_clk, the last run with --record.
