@@ -139,7 +139,7 @@ utilization 35.5% (listed). DRC is the deck's count in judged rules.
 signoff-rel6 (rel5's figures) and signoff-rel6_eco, whose hold figure is its shift-mode SS miss; func mode and the
 fast corner passed there.
 
-(26) The second hold round of make release at a0958fc (95 hold buffers); no sign-off run of it alone.
+(26) The second hold round of make release at a0958fc (109 hold buffers); no sign-off run of it alone.
 
 (27) make release-final at a0958fc on rel6_eco2 (the clock-layer ECO), then the recorded sign-off run at f144b37 (the
 committed views of this run; same database): signoff-rel6_clk, SIGNOFF PASS with 29 passed. make check-layout:

@@ -96,7 +96,8 @@ likely cause and it was not isolated (a session that estimated those nets alone 
 in ``est::estimate_parasitic_net``).
 
 The second hold round, on rel6_eco's own sign-off parasitics and with the same reference register as hold_view.tcl,
-saw -24.89 ps at SS and mended the shift-mode misses with 4 buffers (91 more in func mode). The margin of 13 ps is
+saw -24.89 ps at SS and mended the shift-mode misses (4 buffers in shift mode and 91 in func mode by repair_timing's message; the
+database gained 109 hold instances). The margin of 13 ps is
 therefore measured for the paths between registers and macros (largest held gap 6.6 ps in func, 14.8 ps once in
 shift), not for the input ports in shift mode. Two changes follow and have not run: changed clock nets keep the
 SPEF's parasitics (a balance buffer stands 2 um from its gate, so the split net's old wire is right but for that

@@ -20,7 +20,7 @@ Flow stages                       kept (rel5's, inputs equal in content)
 signoff-rel6                      09:08 to 09:22; SIGNOFF FAIL as the ECO expects, with rel5's figures: hold -11.9 ps
                                   (func, FF) and -37.8 ps (shift, SS), one slew pin, setup +42.8 ps, cell area
                                   10,659 um2, 48.98 mW
-Timing ECO (rel6_eco)             9 gate balance buffers, 2 slew buffers, 912 hold buffers in shift mode (2,115
+Timing ECO (rel6_eco)             9 gate balance buffers, 2 slew buffers, 2,511 hold buffers in shift mode (2,115
                                   endpoints under 13 ps), none in func mode (3 endpoints under 13 ps, mended in
                                   place); every net routed again, 0 markers (18 min 56 s, peak 41.1 GB); GDS at 09:53
 signoff-rel6_eco                  SIGNOFF FAIL on slack only: 9 shift-mode endpoints, worst -19.6 ps at SS
@@ -28,7 +28,7 @@ signoff-rel6_eco                  SIGNOFF FAIL on slack only: 9 shift-mode endpo
                                   pass; setup +44.3 ps, cell area 10,843 um2, 49.02 mW
 make hold-gap                     10:07, 30 s (runs/hold_margin.rst): held endpoints within 6.6 ps of sign-off
                                   but one at 14.8 ps; shift-mode input paths up to 45 ps off; "margin covers ... no"
-Second hold round (rel6_eco2)     on signoff-rel6_eco's parasitics: 91 hold buffers in func mode, 4 in shift mode
+Second hold round (rel6_eco2)     on signoff-rel6_eco's parasitics: 109 hold buffers (func and shift mode)
                                   (the session saw -24.89 ps at SS where sign-off saw -19.6 ps, since it picks
                                   another reference register); every net routed again, 0 markers
                                   (16 min 6 s, peak 40.1 GB); GDS at 10:32
@@ -86,14 +86,18 @@ Hold buffers, area and power
 Figure                          rel5 (20 ps)   rel6 (13 ps)
 =============================== ============== ==============
 Hold buffers in the flow        8,625          8,625
-Hold buffers, first ECO round   8,123          912
-Hold buffers, second round      98             95
+Hold buffers, first ECO round   8,123          2,511
+Hold buffers, second round      273            109
 Cell area after the ECO rounds  11,272 um2     10,851 um2
 Power                           49.09 mW       49.02 mW
 Worst hold at sign-off          +17.7 ps       +13.2 ps
 =============================== ============== ==============
 
-Cell area and power are signoff-rel5_clk's and signoff-rel6_clk's. The margin's basis and the gap that make
+Cell area and power are signoff-rel5_clk's and signoff-rel6_clk's. Hold buffers are the instances named hold<N> that
+each database gained over its source (scripts/scan_link_leaves.tcl, runs/scan_chain_order.rst). repair_timing's own
+message (RSZ-0032) reported fewer in three of the four rounds: 912 and 91 plus 4 for rel6, 98 for rel5's second
+round, which the first draft of this record quoted. The cell area agrees with the database counts (rel6_eco gained
+184 um2 of cell area over rel6, about 2,511 BUFx2). The margin's basis and the gap that make
 hold-gap measured are in runs/hold_margin.rst.
 
 What was not done

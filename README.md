@@ -17,7 +17,8 @@ edge. The die is 346.14 x 174.15 um, fixed at RTL freeze.
 Release 1.2 is the database rel6_clk, built by `make release NUM_CORES=12` at commit a0958fc (runs/release6.rst). The
 flow stages were rel5's, kept because their inputs are unchanged in content; the sign-off runs, both timing ECO
 rounds and the clock-layer ECO ran again. The timing ECO now times the nets that it changes on placement estimates and
-holds hold at 13 ps instead of 20 ps, and it added 1,009 hold buffers where release 1.1's added 8,221. The recorded
+holds hold at 13 ps instead of 20 ps, and its two rounds added 2,620 hold buffers where release 1.1's added 8,396
+(instances named hold<N> in the databases; runs/scan_chain_order.rst). The recorded
 run failed only rebuilt against release 1.1's views; the new views were committed (f144b37) and the last step of
 release-final ran again there on the same database: **signoff-rel6_clk ended in SIGNOFF PASS** (29 passed; not
 applicable: frozen, antenna, levels, faults, record), in both modes at every corner. runs/signoff.csv holds its
@@ -109,8 +110,9 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
 
 ## Open items
 - Utilization stays at 35.5% in the frozen outline (doc/plan.rst, RTL freeze).
-- Hold repair costs about 9,600 buffers: 8,625 in the flow, most on fakeram inputs, and 1,009 in the two ECO rounds
-  (rel6; rel5 had 8,221). make hold-gap on rel6_eco found the held endpoints within 6.6 ps of sign-off (one at
+- Hold repair costs 11,245 buffers on rel6_clk: 8,625 in the flow and 2,620 in the two ECO rounds (rel5: 8,396).
+  7,929 of them stand on scan links whose two flops hang on different clock leaves; a chain order that follows the
+  leaves would save about 6,000 (an estimate, runs/scan_chain_order.rst). make hold-gap on rel6_eco found the held endpoints within 6.6 ps of sign-off (one at
   14.8 ps), but shift-mode input paths up to 45 ps off: the session picks another reference register than sign-off
   for the input delays, and estimates the clock nets that balance buffers split with the kit's clock RC. The second
   round mended the 9 misses. Both fixes are written but have not run (runs/hold_margin.rst).
