@@ -351,8 +351,11 @@ the macros a tree of their own, clocked well ahead of the flops around them, so 
 tree and joined afterwards. Each macro takes, of nine ways (the six nearest ungated leaves, or a BUFx12 of its own beside
 the pin on the net that feeds one of the three nearest leaf drivers), the one whose slow-corner arrival comes closest to
 the mean arrival of its tree's ungated flops; the nearest leaf alone clocked a bank 84 ps after the earliest flop. Each clock gate is then moved to the depth of the ungated tree at
-which its own subtree ends at the mean arrival of the ungated flops. Every fakeram input needs 50 ps of hold at every
-corner, so the macro inputs take most of the hold buffers.
+which its own subtree ends at the mean arrival of the ungated flops. Those arrivals are estimated with the routed
+trunks' own wire figures (15.5 ohm/um and 0.105 fF/um on rel5's SPEF), because M5's layer values put the weak ICGx1
+gates up to 38 ps late (runs/gate_balance.rst). Every fakeram input needs 50 ps of hold at every corner, but most
+hold buffers stand on scan links between flops of different clock leaves, since the chains are stitched in
+placement order before the tree exists (runs/scan_chain_order.rst).
 
 Timing ECO. The flow repairs hold on placement estimates with one derate for both corners, and on route3 that left
 11.8 ps of macro-input hold at FF and 39.3 ps of shift-mode input hold at SS to the sign-off parasitics. make eco
@@ -363,11 +366,13 @@ are then destroyed and the router lays them out again from the kept global-route
 the router stopped twice on a pin of an untouched cell whose kept wire met the pin away from its new access points. The
 same session can first balance the clock gates on the sign-off parasitics (ECO_BALANCE_GATES): on route3 the
 u_neighbor_gate subtree arrived 55 ps before the ungated core_clk flops, although the placement estimate had them level.
-The session times the nets that it creates without wires and the nets that it splits with their old parasitics, so
-the full re-route moves hold slack: by up to 12.2 ps at a 10 ps margin (release_eco of c9cf047), and by at least 21 ps on one
-fakeram input at a 20 ps margin (rel2_eco of b75483a). make release therefore runs the ECO with a 20 ps hold margin,
-a full sign-off run, and a second hold-only round on that run's parasitics, in which the new nets are few (82 buffers
-on rel2_eco2, which then passed sign-off with hold at least +18.2 ps; runs/release2.rst).
+The session reads the SPEF before the mode's SDC, because the input delays count from a reference register that
+the SDC picks at the mean clock arrival when it is read. Nets that the session creates or splits get placement
+estimates, since the SPEF gives a new net no wires and a split net the old whole net's, except clock nets, which keep
+the SPEF's wires. Measured against sign-off's view of the routed result (make hold-gap, runs/hold_margin.rst), the
+endpoints that the session held moved by at most 6.6 ps in func mode and 14.8 ps once in shift mode on rel6_eco. make
+release therefore runs the ECO with a 13 ps hold margin, a full sign-off run, make hold-gap, and a second hold-only
+round on that run's parasitics.
 
 IR drop. The limit is 2% of 0.70 V, 14 mV, on each rail, shared with the chip grid above the block's M9 pins. We keep
 1.5% (10.5 mV) for the block. We estimate 12.8 mW for the macros (1.2 mW for each 256x64 and 2.0 mW for the 2048x39,
