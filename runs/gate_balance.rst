@@ -111,8 +111,41 @@ The "M5 (tree)" column is the trunk estimate of the first table (M5 and M6 clock
 arrivals come within 10 ps of sign-off's, against up to 40 ps before, and 10 ps is under half of the ECO's 26 ps
 balance stage. The values were fitted on this run's own SPEF and have not been checked on another run.
 
-Not yet run: the tree step balancing on these figures. The change (flow/cts_post.tcl sets the clock wire RC to
-15.5 ohm/um and 0.105 fF/um before its estimates) alters the tree stage, so it needs the full flow and a sign-off run
-to judge whether the ECO's gate balance then finds nothing to do; it was kept out of the release run of this session
-(runs/release6.rst), whose flow stages are those of rel5. A larger clock gate (ICGx2 or more) would also make the
-tree less sensitive to the estimate; it was not tried.
+The tree step balancing on these figures ran in make release at ac83c89; its result is in the next section. A
+larger clock gate (ICGx2 or more) would also make the tree less sensitive to the estimate; it was not tried.
+
+Tree step on the trunks' RC (rel7)
+----------------------------------
+
+flow/cts_post.tcl now sets ``set_wire_rc -clock -resistance 0.0155 -capacitance 0.105`` before its estimates. In make
+release at ac83c89 (runs/release7.rst) the tree step moved u_neighbor_gate from 229.2 ps to 280.2 ps (target
+285.4 ps), u_moment_gate and u_emit_gate 22 to 27 ps later, and seven u_clu_fifo rows 12 to 38 ps earlier. A gate
+whose estimate lies within 10 ps of its target stays where the tree builder put it.
+
+The table gives each gate's offset from its domain's ungated flops as the timing ECO measures it before it edits
+anything (eco.log of each run, func mode, SS, on the flow output's own sign-off parasitics), and the balance stages
+(BUFx2, counted at 26 ps, added to a gate at least 13 ps early) that the ECO then added. rel6 is the flow of rel5
+(tree step on M5's clock RC), rel7 the new one.
+
+========================== ========= ============ ========= ============ =========
+Gate                       Registers rel6 offset  Stages    rel7 offset  Stages
+========================== ========= ============ ========= ============ =========
+core_clk ungated (mean)    3,338     582.2 ps     -         587.6 ps     -
+u_neighbor_gate            3,322     -57.8        2         -3.7         0
+u_union_gate               1,500     +4.0         0         -19.4        1
+u_moment_gate              793       -28.1        1         -11.9        0
+u_emit_gate                451       -38.4        1         -15.6        1
+u_clu_fifo rows 0 to 6     130 each  -0.6..+3.4   0         -7.0..-3.8   0
+u_clu_fifo row 7           130       -28.1        1         +2.6         0
+dsp_clk ungated (mean)     45        285.7 ps     -         271.5 ps     -
+u_det_fifo rows 0, 1, 2, 5 66 each   -2.0..+1.7   0         +4.0..+6.8   0
+u_det_fifo rows 3, 4, 6, 7 66 each   -35.1..-30.0 1 each    +5.1..+10.2  0
+Balance buffers            -         -            9         -            2
+========================== ========= ============ ========= ============ =========
+
+The largest offset fell from 57.8 ps to 19.4 ps and the ECO's balance from 9 stages to 2, so most of the balance now
+happens in the tree stage. It did not reach nothing to do. u_union_gate was left in place because its estimate was
+within 10 ps of its target, and sign-off puts it 19.4 ps early. u_emit_gate was moved to 3.4 ps of its target by the
+estimate and stands 15.6 ps early at sign-off. On these two gates the estimate is 12 ps (u_emit_gate) and 9 to 29 ps
+(u_union_gate) off, against the 10 ps that the fit on rel5's SPEF gave on the data that it was fitted to. A balance
+after the first global route, on the router's estimate, was not tried.
