@@ -126,3 +126,34 @@ scan_in[0] into u_clu_fifo.g_row[7].row_data[8]/SI at FF). No endpoint moved the
 cause of the input-port offsets on sign-off's side, and make hold-gap's sign-off side is sign-off's view with it.
 The ECO session (flow/eco.tcl load_mode) reads the parasitics before the SDC in the same way from ac83c89, and
 keeps the SPEF's wires on changed clock nets; its own gap on input paths is measured by the next make release.
+
+Session view with the SPEF before the SDC (rel7_eco)
+----------------------------------------------------
+
+make release at ac83c89 (runs/release7.rst) is the first run whose ECO session reads the parasitics before the mode's
+SDC and keeps the SPEF's wires on changed clock nets. build/hold_gap/release_eco/summary.txt of that run, "held" =
+session slack 13 to 18 ps:
+
+========================== =========== =========== =========== ===========
+Figure                     func, FF    func, SS    shift, SS   shift, FF
+========================== =========== =========== =========== ===========
+Endpoints in both lists    19,771      9,105       9,368       19,828
+Largest gap                +14.6 ps    +18.0 ps    +36.1 ps    +9.7 ps
+99th percentile            +3.2 ps     +6.5 ps     +12.6 ps    +2.8 ps
+Median                     -0.2 ps     0.0 ps      0.0 ps      -0.2 ps
+Held endpoints             4,548       0           16          4,557
+Largest gap among them     +6.6 ps     -           +20.6 ps    +6.6 ps
+Sign-off misses            0           0           14          0
+========================== =========== =========== =========== ===========
+
+In func mode and in shift mode at FF the held endpoints moved by at most 6.6 ps, as on rel6_eco. The largest gaps
+in shift mode at SS are stream inputs into the detection FIFO rows (u_det_fifo.g_row[4].row_data[20] at +36.1 ps),
+and the 14 sign-off misses are all such inputs (worst -7.5 ps at g_row[4].row_data[24], from det_data[24]); rel6_eco
+had 9 misses, worst -19.6 ps. The reference register does not explain this gap. Sign-off's effective SDC picks
+u_marker.query_index[27] on the flow's result and a u_clu_fifo row 4 register on rel7_eco, but a session on rel7_eco
+with the source's effective SDC put g_row[4].row_data[24] 5.2 ps lower, not higher (a scratch script, not committed).
+The second round's session, which starts from rel7_eco's own SPEF, saw -7.21 ps at SS in shift mode, within 0.3 ps
+of sign-off. So the gap comes from the first round's estimates of the nets that it changed on these input paths
+(hold buffers on the det_data fan-out to eight rows). The cause within those estimates was not isolated. The second
+hold round mends what the first round's estimate misses, and the 13 ps margin stays as measured for the paths
+between registers and macros.
