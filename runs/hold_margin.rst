@@ -151,7 +151,9 @@ in shift mode at SS are stream inputs into the detection FIFO rows (u_det_fifo.g
 and the 14 sign-off misses are all such inputs (worst -7.5 ps at g_row[4].row_data[24], from det_data[24]); rel6_eco
 had 9 misses, worst -19.6 ps. The reference register does not explain this gap. Sign-off's effective SDC picks
 u_marker.query_index[27] on the flow's result and a u_clu_fifo row 4 register on rel7_eco, but a session on rel7_eco
-with the source's effective SDC put g_row[4].row_data[24] 5.2 ps lower, not higher (a scratch script, not committed).
+with the source's effective SDC put g_row[4].row_data[24] 5.2 ps lower than with its own, not higher (a scratch
+script, not committed). That session read the effective SDC files, not constraints/shift.sdc, and gave +0.5 ps
+where sign-off gives -7.5 ps, so only its difference between the two files is used here.
 The second round's session, which starts from rel7_eco's own SPEF, saw -7.21 ps at SS in shift mode, within 0.3 ps
 of sign-off. So the gap comes from the first round's estimates of the nets that it changed on these input paths
 (hold buffers on the det_data fan-out to eight rows). The cause within those estimates was not isolated. The second
