@@ -358,14 +358,21 @@ clock-eco: platform
 # release is release-eco (the flow, its sign-off run and the two timing ECOs) and then release-final, each a
 # target of its own so that a run can restart from the second.
 #
-# release-final: the clock-layer ECO on $(RELEASE_VARIANT)_eco2 into $(RELEASE_FINAL), then the
+# release-final: the clock-layer ECO on $(RELEASE_VARIANT)_eco2 into $(RELEASE_CLOCK), the flavour swaps into $(RELEASE_FINAL), then the
 # full sign-off run, recorded (--record) after the hand-off views are written, and the project's
 # own scripts and view checks on that database. The Liberty views need sign-off parasitics and
 # the recorded run compares the committed views with the built ones, so sign-off's parasitics
 # group, run alone on the final variant, gives the parasitics before the views are written. It is a target of its own so that a run can restart from it.
 RELEASE_VARIANT ?= release
-RELEASE_FINAL   ?= $(RELEASE_VARIANT)_clk
+RELEASE_CLOCK   ?= $(RELEASE_VARIANT)_clk
+RELEASE_FINAL   ?= $(RELEASE_VARIANT)_fix
 RELEASE_HOLD_MARGIN ?= 13
+
+# Flavour swaps after the clock-layer ECO. On rel7_clk (ac83c89) sign-off found u_neighbor_gate's
+# ICGx1 (LVT) driving its subtree's root buffer at 150.6 ps of slew at SS (limit 150), and the leaf
+# buffer of u_dsp_reset_sync at 61.3 ps of clock slew at TT on two flops (limit 60). The SLVT
+# flavours read 130.3 ps and 59.9 ps on the same wires (runs/release7.rst).
+RELEASE_SWAPS ?= u_neighbor_gate.u_icg ICGx1_ASAP7_75t_SL clkbuf_2_1__f_dsp_domain_clk_regs BUFx12_ASAP7_75t_SL
 
 release: platform
 	$(MAKE) --no-print-directory release-eco
@@ -382,7 +389,8 @@ release-eco: platform
 		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS=hold
 
 release-final: platform
-	$(MAKE) --no-print-directory clock-eco ECO_SOURCE=$(RELEASE_VARIANT)_eco2 ECO_VARIANT=$(RELEASE_FINAL)
+	$(MAKE) --no-print-directory clock-eco ECO_SOURCE=$(RELEASE_VARIANT)_eco2 ECO_VARIANT=$(RELEASE_CLOCK)
+	$(MAKE) --no-print-directory eco-swap ECO_SOURCE=$(RELEASE_CLOCK) ECO_VARIANT=$(RELEASE_FINAL) ECO_SWAPS='$(RELEASE_SWAPS)'
 	signoff run signoff/sundog_pcc.toml -D variant=$(RELEASE_FINAL) -j $(NUM_CORES) --only parasitics --out build/signoff/$(RELEASE_FINAL)
 	test -s build/signoff/$(RELEASE_FINAL)/parasitics/SS.spef && test -s build/signoff/$(RELEASE_FINAL)/parasitics/FF.spef
 	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RELEASE_FINAL)
@@ -395,6 +403,21 @@ LAYOUT_PICTURE ?= $(FLOW_VARIANT)
 layout-picture:
 	convert $(BUILD_DIR)/reports/asap7/sundog_pcc/$(FLOW_VARIANT)/final_clocks.webp.png -background white -alpha remove \
 		-resize 1000x -colors 16 -define png:compression-level=9 PNG8:runs/$(LAYOUT_PICTURE).png
+
+# SWAP ECO
+# flow/eco_swap.tcl gives the cells named in ECO_SWAPS (instance and master, in pairs) of
+# ECO_SOURCE's final database another threshold flavour of the same outline and pins, with no
+# change to wires, into the variant ECO_VARIANT, whose final report and GDS follow.
+ECO_SWAPS ?=
+eco-swap: platform
+	mkdir -p $(ECO_RESULTS) $(CLOCK_ECO_REPORTS) $(CLOCK_ECO_LOGS)
+	ECO_SOURCE_DB=$(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/6_final.odb ECO_TARGET_DB=$(ECO_RESULTS)/6_1_fill.odb \
+		ECO_SWAPS='$(ECO_SWAPS)' $(OPENROAD) flow/eco_swap.tcl
+	for file in 1_2_yosys.v scan_chains.txt 6_final.sdc; do \
+		cp $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_SOURCE)/$$file $(ECO_RESULTS)/; \
+	done
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) do-6_report do-gds
 
 # SUPPLY ECO
 # flow/eco_supply.tcl ties loose supply pins of ECO_SOURCE's final database, with no change to
