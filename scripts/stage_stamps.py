@@ -76,7 +76,7 @@ STAGES = [
 # by make eco and make clock-eco on a finished variant, which copy them into that variant's results
 # and have no stage stamps.
 INPUT_FOLDERS = ["rtl", "flow", "constraints", "tech"]
-NOT_STAGE_INPUTS = ["flow/eco.tcl", "flow/floorplan_image.py", "flow/clock_layers.tcl", "flow/clock_route.tcl"]
+NOT_STAGE_INPUTS = ["flow/eco.tcl", "flow/eco_swap.tcl", "flow/floorplan_image.py", "flow/clock_layers.tcl", "flow/clock_route.tcl"]
 
 # Installed folders, under FLOW_HOME. The kit is the one that tech/make_platform.tcl copies.
 INSTALLED = {
