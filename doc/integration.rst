@@ -5,13 +5,13 @@ Sundog-PCC is placed in the chip as one hard macro. It is a flat ASAP7 block wit
 trees and scan chains, and a supply mesh up to M9. The chip connects the two dsp_clk streams, three clock pins, two
 resets, the test controls and the M9 supply straps, and it places the block as it was built.
 
-The block handed off is release 1.1, run rel5_clk, whose recorded sign-off run signoff-rel5_clk ended in SIGNOFF PASS
-(runs/release5.rst). It has release 1.0's cells and pins (run rel3_eco2, signoff-rel3_eco2, runs/release3.rst: the
-flow and the timing ECOs repeated exactly), with the clock nets that left their layers routed again by the
-clock-layer ECO. Unless another run is named, the figures here come from release 1.0; signoff-rel5_clk gave setup
-+42.5 ps (release 1.0: +42.6), hold +17.7 ps at SS (+17.5), +29.6 ps at TT and +19.5 ps at FF (the same), the same
-IR drops (1.22% VDD, 1.39% VSS) and power within 0.01 mW. The block has 66,187 cells after synthesis and 87,266 logic cells after the timing
-ECOs (make check-layout on rel3_eco2 and on rel5_clk).
+The block handed off is release 1.3, run rel7_fix, whose recorded sign-off run signoff-rel7_fix ended in SIGNOFF PASS
+(runs/release7.rst): setup +52.5 ps, hold +9.7 ps at SS, +21.2 ps at TT and +12.9 ps at FF, IR drop 1.39% on the
+worse rail, 49.04 mW, cell area 10,752 um2. Its pins, outline and supply straps are those of releases 1.0 to 1.2,
+and its clock tree balances the clock gates in the tree stage. Unless another run is named, the other figures here
+come from release 1.0 (run rel3_eco2, runs/release3.rst) and have not been measured again on release 1.3; the clock
+insertion delays, skew and hold buffer counts of release 1.3 are in runs/release7.rst. The block has 66,187 cells
+after synthesis and 87,266 logic cells after the timing ECOs of release 1.0 (make check-layout on rel3_eco2).
 
 Outline and placement
 ---------------------
@@ -213,8 +213,9 @@ temperatures are those of the kit's Liberty headers.
 Views
 -----
 
-``make views FLOW_VARIANT=release_clk`` writes the views of the signed-off database into build/views/release_clk/,
-and ``make check-views`` checks them. The LEF and both Liberty views of release 1.1 (rel5_clk) are committed under views/; the LEF is release 1.0's.
+``make views FLOW_VARIANT=release_fix`` writes the views of the signed-off database into build/views/release_fix/,
+and ``make check-views`` checks them. The LEF and both Liberty views of release 1.3 (rel7_fix) are committed under
+views/.
 doc/plan.rst (Hand-off views) gives how they are written and the 5 ps tolerance of the Liberty check.
 
 ============================ ========================================================================================

@@ -42,6 +42,11 @@ rel6        a0958fc  GDS (25)      +43 (25) 0        -12 (25) 0          0     2
 rel6_eco    a0958fc  timing ECO    +44 (25) 0        -20 (25) -          0     20,550       release6.rst
 rel6_eco2   a0958fc  hold ECO (26) -        -        -        -          -     20,558       release6.rst
 rel6_clk    f144b37  clock ECO(27) +41 (27) 0        +13 (27) -          0     20,558       release6.rst
+rel7        ac83c89  GDS (28)      +52 (28) 0        -2 (28)  0          0     20,329       release7.rst
+rel7_eco    ac83c89  timing ECO    +43 (28) 0        +8 (28)  -          0     20,443       release7.rst
+rel7_eco2   ac83c89  hold ECO (29) -        -        -        -          -     20,459       release7.rst
+rel7_clk    ac83c89  clock ECO(30) +53 (30) 0        +13 (30) -          0     20,459       release7.rst
+rel7_fix    c05bc03  swap ECO (31) +53 (31) 0        +13 (31) -          0     20,459       release7.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -145,5 +150,19 @@ fast corner passed there.
 committed views of this run; same database): signoff-rel6_clk, SIGNOFF PASS with 29 passed. make check-layout:
 clock_layers passes (0 wires off), utilization 34.7% (listed).
 
+(28) make release at ac83c89 from an empty build folder (runs/release7.rst): the tree stage balances the clock gates
+on the routed trunks' wire RC. Judged by signoff-rel7 (hold misses at FF and in shift mode at SS, as the ECO expects)
+and signoff-rel7_eco, whose only miss was shift-mode hold at SS (-7.5 ps); its hold figure here is the FF one.
+
+(29) The second hold round of make release at ac83c89 (213 hold buffers); no sign-off run of it alone. Area is
+rel7_clk's, whose cells are the same.
+
+(30) The clock-layer ECO of make release at ac83c89; signoff-rel7_clk failed on one data slew (150.6 ps at SS against
+150) and a clock slew at TT (61.3 ps against 60), besides rebuilt; slack passed in both modes at every corner.
+
+(31) release-final's steps again at c05bc03 with the swap ECO (two clock cells to SLVT, wires kept), then the
+recorded sign-off run at ab0f1e6: signoff-rel7_fix, SIGNOFF PASS with 29 passed. Its worst hold, +9.7 ps, is in
+shift mode at SS; make check-layout: clock_layers passes, utilization 34.6% (listed).
+
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
-run signoff-rel6_clk, the last run with --record.
+run signoff-rel7_fix, the last run with --record.

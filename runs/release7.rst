@@ -80,3 +80,57 @@ instance and an odd list. release-final now runs it after the clock-layer ECO, w
 into release_fix (commit c05bc03). At c05bc03 the steps of release-final ran again in the same worktree from
 19:31: the clock-layer passes were kept by their stamps (their inputs unchanged), then the swap ECO, sign-off's
 parasitics and the views.
+
+A ``make release`` from an empty folder at c05bc03 or 3ab9d34 would have stopped at the place stage, whose stamp
+check refuses a flow script that no stage lists (bash .ci/run in a fresh clone of 3ab9d34 failed so after 195 s).
+ab0f1e6 lists flow/eco_swap.tcl as read by no flow stage, and changes nothing else.
+
+Sign-off (signoff-rel7_fix)
+---------------------------
+
+The views of rel7_fix were committed (3ab9d34). ``make -k -o finish signoff check-views FLOW_VARIANT=release_fix
+NUM_CORES=11 SIGNOFF_FLAGS=--record`` passed sign-off there, and ran again at ab0f1e6 (NUM_CORES=10, 20:12 to 20:30)
+with the same figures; runs/signoff.csv is from the second::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS sundog_pcc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Own scripts in the same make call: scan-sim-final ``PASS: 11013 flops in 8 chains shifted 1524 cycles``; fourstate
+PASS; check-views LEF VIEW PASS and LIBERTY VIEW SS and FF PASS (largest difference 3.11 ps at SS, 1.23 ps at FF,
+tolerance 5 ps); check-layout clock_layers passes (0 wires off), clock_skew passes (core_clk 69.2 ps SS, 55.8 ps FF;
+dsp_clk 22.6 ps SS, 17.0 ps FF), slvt_share 5.4%, outline passes, utilization fails at 34.6% (the listed row), so
+the target ended with an error, as written. The SLVT clock gate brings u_neighbor_gate's registers earlier, which
+raised core_clk's skew at SS from 60.9 ps (rel7_clk) to 69.2 ps and its worst hold from +12.8 to +9.7 ps (shift,
+SS). bash .ci/run in a fresh clone of ab0f1e6 (env -i, empty HOME, NUM_CORES=4) ended with exit 0 in 782 s.
+
+Hold buffers, area and power
+----------------------------
+
+=============================== =============== ===============
+Figure                          rel6 (1.2)      rel7 (1.3)
+=============================== =============== ===============
+Hold buffers in the flow        8,625           7,766
+Hold buffers, first ECO round   2,511           1,558
+Hold buffers, second round      109             213
+Hold buffers in all             11,245          9,537
+Gate balance buffers in the ECO 9               2
+Cell area, final                10,851 um2      10,752 um2
+Power (workload activity)       49.02 mW        49.04 mW
+Setup, func SS                  +41.3 ps        +52.5 ps
+Worst hold at sign-off          +13.2 ps (FF)   +9.7 ps (SS)
+=============================== =============== ===============
+
+Hold buffers are counted in each database by scripts/scan_link_leaves.tcl; cell area and power are
+signoff-rel6_clk's and signoff-rel7_fix's. Of rel7_eco2's 9,537 hold buffers, 6,415 stand on scan links whose two
+flops hang on different clock leaves (runs/scan_chain_order.rst).
+
+What was not done
+-----------------
+
+The tree-stage balance did not leave the ECO's balance with nothing to do (two gates, runs/gate_balance.rst). The
+first ECO round's view of the shift-mode stream inputs stays up to 36 ps off sign-off's (runs/hold_margin.rst). The
+TT clock slew at u_dsp_reset_sync passes by 0.12 ps. ``signoff run --release`` was not run on this release.

@@ -1,15 +1,15 @@
 name,figure,value
 sundog_pcc,bench_frame_cycles,26384
-sundog_pcc,cell_area_um2,10850.8
+sundog_pcc,cell_area_um2,10751.6
 sundog_pcc,core_area_um2,59161.1
 sundog_pcc,die_area_um2,60280.3
 sundog_pcc,excepted_endpoints,2472
 sundog_pcc,exceptions,20
-sundog_pcc,hold_slack_ns,0.013172
+sundog_pcc,hold_slack_ns,0.009705
 sundog_pcc,max_delays_ns,1.25
 sundog_pcc,period_ns,1.25
-sundog_pcc,power_mw,49.0216
-sundog_pcc,setup_slack_ns,0.041306
+sundog_pcc,power_mw,49.0352
+sundog_pcc,setup_slack_ns,0.052524
 sundog_pcc,synth_cells,66187
 sundog_pcc,timed_endpoints,56825
-sundog_pcc,wire_length_um,412087
+sundog_pcc,wire_length_um,410676
