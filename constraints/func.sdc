@@ -46,8 +46,11 @@ set_false_path -to [get_ports {scan_out[*]}]
 # RESETS
 # core_rst_n and dsp_rst_n assert asynchronously and are released through each domain's
 # reset synchroniser, so their paths get a delay bound and no hold or removal check.
-# The bound also covers the path from either reset to det_ready and clu_valid.
+# dsp_rst_n also closes the stream ports as it falls, through its synchroniser's clear
+# pins, so the timer follows preset and clear arcs and the bound covers dsp_rst_n to
+# det_ready and clu_valid. core_rst_n reaches the ports only through a synchroniser.
 # Each reset counts from its own clock only to give the bound a start.
+set ::sta_preset_clear_arcs_enabled 1
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock dsp_clk [get_ports dsp_rst_n]
 set resets [get_ports {core_rst_n dsp_rst_n}]

@@ -41,3 +41,6 @@ set_input_delay 0 -clock scan_clk $resets
 set_max_delay 1250 -ignore_clock_latency -from $resets
 # Asynchronous assertion, see above.
 set_false_path -hold -from $resets
+# The tester holds both resets released while it shifts, so no reset edge reaches the
+# stream ports in this mode. func.sdc bounds dsp_rst_n to det_ready and clu_valid.
+set_false_path -from $resets -to $tester_outputs

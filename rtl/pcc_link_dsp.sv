@@ -109,8 +109,9 @@ module pcc_link_dsp (
   end
 
   // PORT
-  // The synchronized core reset closes the port combinationally, one edge before the state machine can.
-  assign port_open = (state == STATE_OPEN) && !core_down;
+  // The stream side's own reset closes the port as it asserts, and the synchronized core reset closes it
+  // combinationally, one edge before the state machine can.
+  assign port_open = (state == STATE_OPEN) && !core_down && !rst;
   assign det_ready = port_open && (discard || det_write_ready);
   assign det_write_valid = det_valid && port_open && !discard;
   assign clu_valid = port_open && clu_read_valid;
