@@ -8,8 +8,8 @@ module sundog_pcc_tb;
   localparam int QUIET_CYCLES = 2000;
   localparam longint POWER_UP_CYCLES = 24;   // of each clock, with both resets low
   localparam int RELEASE_SPACING = 6;        // dsp_clk cycles between the two releases
-  localparam int DSP_RESET_EDGES = 1;        // dsp_clk edges after dsp_rst_n falls until the outputs are low
-  localparam int CORE_RESET_EDGES = 3;       // same after core_rst_n falls, through a two-stage synchronizer
+  localparam int DSP_RESET_EDGES = 1;        // dsp_clk edges at power-up until the outputs are low; after a later fall, none
+  localparam int CORE_RESET_EDGES = 3;       // dsp_clk edges after core_rst_n falls until then, through a two-stage synchronizer
   localparam real DSP_PERIOD = 1.6667;
   localparam real DSP_PHASE = 0.4142;
   localparam real SCAN_PERIOD = 10.0;
@@ -322,8 +322,11 @@ module sundog_pcc_tb;
   endfunction
 
   // PORT PROTOCOL
+  // dsp_rst_n asserts at once in the stream domain, so once the run is live both ports are closed in every sample
+  // while it is low, the first one after its fall included. At power-up it has been low from the start, and the
+  // outputs are judged from the first edge, after the reset has acted.
   task automatic check_protocol();
-    if (dsp_reset_edges >= DSP_RESET_EDGES || core_reset_edges >= CORE_RESET_EDGES) begin
+    if ((live && !dsp_rst_n) || dsp_reset_edges >= DSP_RESET_EDGES || core_reset_edges >= CORE_RESET_EDGES) begin
       assert (!clu_valid && !det_ready)
       else fail_now($sformatf("clu_valid %0b det_ready %0b in reset (core_rst_n %0b for %0d edges, dsp_rst_n %0b for %0d edges)",
                               clu_valid, det_ready, core_rst_n, core_reset_edges, dsp_rst_n, dsp_reset_edges));
@@ -340,9 +343,17 @@ module sundog_pcc_tb;
   endtask
 
   // PLAYER
+  // A stream reset falls with a status request offered and the output stream ready, so that a port still open at
+  // its fall moves a word on either stream. The request is withdrawn as the reset is released.
   task automatic apply_reset(input logic [159:0] line);
     if (line[159:156] != KIND_DSP_RESET) next_core_rst_n = 1'b0;
-    if (line[159:156] != KIND_CORE_RESET) next_dsp_rst_n = 1'b0;
+    if (line[159:156] != KIND_CORE_RESET) begin
+      next_dsp_rst_n = 1'b0;
+      next_det_valid = 1'b1;
+      next_det_type = 2'd3;
+      next_det_data = 64'd0;
+      next_clu_ready = 1'b1;
+    end
     discard_optional(input_line);
     hold_pending = 0;
     measuring = 0;
@@ -484,6 +495,7 @@ module sundog_pcc_tb;
           end else begin
             next_core_rst_n = 1'b1;
             next_dsp_rst_n = 1'b1;
+            next_det_valid = 1'b0;
             force_offer = 1;
             input_line++;
             state = NEXT_LINE;
