@@ -32,7 +32,8 @@ over the architecture, rows S1 to S5 from a second pass over the plan.
    * - R3
      - A one-domain reset tears FIFO pointers and lets the DSP complete transfers that are then lost or replayed.
      - critical
-     - The port closes at a dsp_clk edge; FIFO halves flush through a handshake between the domains.
+     - The port closes as dsp_rst_n falls, and at a dsp_clk edge on a core reset alone; FIFO halves flush through a
+       handshake between the domains.
      - reset_core, reset_dsp (short and long pulses, both streams, a word in the first cycle after release)
    * - R4
      - Clock-gated units miss reset and abort and keep stale slots or pending writes.
@@ -90,9 +91,10 @@ over the architecture, rows S1 to S5 from a second pass over the plan.
      - A reset of one domain reaches the other, running domain asynchronously: det_ready and clu_valid fall inside the
        DSP's setup window, and dsp_rst_n reaches core-side FIFO pointers.
      - critical
-     - The other domain's reset enters only through synchronizers; the port closes at a dsp_clk edge and the FIFO halves
-       flush through the handshake.
-     - reset_core, reset_dsp (the bench checks that the ports fall at a dsp_clk edge); crossings check of signoff
+     - The other domain's reset enters only through synchronizers; on a core reset the port closes at a dsp_clk edge,
+       and the FIFO halves flush through the handshake.
+     - reset_core, reset_dsp (the bench checks that the ports are closed from the fall of dsp_rst_n and from the third
+       dsp_clk edge after core_rst_n falls); crossings check of signoff
    * - S4
      - After a core-only reset in mid-frame the rest of that frame is clustered as a complete frame.
      - major

@@ -120,8 +120,9 @@ is also the reference that the stream budgets count from. Every SDC limits clock
 - In shift mode a chain of BUFx2 (RVT) on the dsp mux's scan_clk input delays the dsp domain to the core domain's mean
   arrival (flow/shift_hold.tcl). It had 12 stages on route3, whose cells rel3 repeats apart from the scan clock routing. In functional mode it clocks
   nothing.
-- core_clk and dsp_clk are asynchronous, and the block needs no phase relation between them. Its crossings are
-  bounded inside it.
+- core_clk and dsp_clk are asynchronous. core_clk may run at 345 to 800 MHz and dsp_clk at up to 600 MHz, in any
+  phase relation, as long as 4 core_clk periods are shorter than 7 dsp_clk periods (the link's closing wait). The
+  crossings are bounded inside the block.
 - Sign-off drives every clock, reset and test_mode pin from a BUFx2_ASAP7_75t_L (signoff/sundog_pcc.toml). The chip's
   drivers should be no weaker.
 
@@ -130,8 +131,10 @@ Resets
 
 core_rst_n and dsp_rst_n are active low and asynchronous. Each asserts at once in its own domain and is released
 through a two-flop synchronizer (pcc_reset_sync), and it reaches the other domain only through synchronizers. The SDC
-bounds each reset pin's paths to 1,250 ps and drops their hold and removal checks. Either reset may be asserted alone
-at any time.
+bounds each reset pin's paths to 1,250 ps and drops their hold and removal checks. det_ready and clu_valid have a
+combinational path from dsp_rst_n, through the asynchronous clear of the stream side's reset synchronizer, so the chip
+must time dsp_rst_n to those two outputs. core_rst_n reaches the ports only through a synchronizer. Either reset may be
+asserted alone at any time.
 
 ====================== =================================================================================
 Reset                  Effect at the ports (doc/interface.rst, Resets)
@@ -143,7 +146,9 @@ dsp_rst_n alone        frame in progress aborted and counted as aborted, unsent 
 both                   as core_rst_n alone
 ====================== =================================================================================
 
-det_ready and clu_valid fall at the first dsp_clk edge after dsp_rst_n falls, or at the third after core_rst_n falls.
+det_ready and clu_valid fall as dsp_rst_n falls. On a core reset alone they close at a dsp_clk edge, and a word can
+still move at the first two dsp_clk edges after core_rst_n falls, or at the first three if the synchronizer's first
+stage goes metastable.
 After either reset the core clears its cell table for 2,048 core_clk cycles before it reads the input stream. In scan
 modes test_mode bypasses the synchronizers, and both resets must be held released during shift.
 

@@ -193,8 +193,11 @@ Bits      Field
 ========= ======================================================================
 
 Cycle report. A status request with reply kind 1 returns the core_clk cycles that each phase of the last completed frame
-took, each saturating at 65,535, and zeros before the first frame after a core reset. The phases are described in the plan. The figures
-depend on timing, so a model of the output stream predicts only bits 127:112 of this word.
+took, each saturating at 65,535, and zeros before the first frame after a core reset. The phases are described in the
+plan. Each figure runs from the first to the last cycle of its phase. Count starts when the core reads the frame's first
+word and ends with its end-of-frame word, so pauses of the DSP inside a frame count. Emit ends when the summary enters
+the output FIFO, so output stalls count, and held replies follow it. A held cycle report shows its own frame. The
+figures depend on timing, so a model of the output stream predicts only bits 127:112 of this word.
 
 ========= ======================================================================
 Bits      Field
@@ -223,16 +226,19 @@ answers an earlier input word.
 - A configuration write between frames takes effect for the next frame. A status request after it reads the new value.
 
 The block processes one frame at a time. While it clusters a frame it does not read the input stream, so det_ready falls
-once the input FIFO (8 words) is full. The output FIFO also holds 8 words. Back-pressure on either stream, in any phase, changes no output word.
+once 9 words wait (the 8-word input FIFO and one input register). The output FIFO holds 8 words. Back-pressure on
+either stream, in any phase, changes no output word.
 
 Resets
 ------
 
-Each domain has its own reset. det_ready and clu_valid are 0 from the first dsp_clk edge after dsp_rst_n falls, or from
-the third dsp_clk edge after core_rst_n falls, until a few cycles of each clock after both resets have been released.
-A core reset reaches the stream side through a two-stage synchronizer, so the ports close at a dsp_clk edge and never
-change between edges. Words taken in the two cycles before they close go into the input FIFO, whose write side is not in
-reset, and are flushed with the aborted frame.
+Each domain has its own reset. det_ready and clu_valid are 0 while dsp_rst_n is low, from the moment it falls. A core
+reset reaches the stream side through a two-stage synchronizer, so on a core reset alone the ports close at a dsp_clk
+edge and never change between edges. A word can still move at the first two dsp_clk edges after core_rst_n falls, or at
+the first three if the synchronizer's first stage goes metastable. Input words taken then go into the input FIFO, whose
+write side is not in reset, and are flushed with the aborted frame. The ports stay closed while either reset is
+asserted, and the link handshake reopens them within 20 dsp_clk cycles and 8 core_clk cycles after both resets have
+been released.
 
 ============================== ===================================================================
 Event                          Effect
@@ -247,15 +253,16 @@ dsp_rst_n alone                the frame in progress is aborted with no records 
 both                           as core_rst_n alone
 ============================== ===================================================================
 
-A frame is in progress in the core from the word that opened it until its summary has been written into the output
-FIFO. After a reset of either domain the core spends 2,048 core_clk cycles clearing the cell table before it reads the
-input stream, so det_ready returns, and the input FIFO fills, before the first word is processed.
+A frame is in progress in the core from the cycle in which the core reads the word that opened it until its summary has
+been written into the output FIFO. After a reset of either domain the core spends 2,048 core_clk cycles clearing the
+cell table before it reads the input stream, so det_ready returns before the first word is processed, and up to
+9 words (the 8-word input FIFO and one input register) are taken during the clear.
 
 Frame open at the DSP side. The port logic keeps its own frame-open bit, set by a detection word taken and cleared by an
-end-of-frame word taken, and reset only by dsp_rst_n. When core_rst_n alone is asserted while that bit is set, the rest
-of that frame is discarded: every input word taken after the reset, up to and including the next end-of-frame word, is
-dropped without being counted. A core reset between frames discards nothing. After dsp_rst_n the DSP starts afresh, so
-nothing is discarded.
+end-of-frame word taken, and reset only by dsp_rst_n. When the port closes on a core reset alone while that bit is set,
+counting the words taken in the cycles before it closes, the rest of that frame is discarded. Every input word taken
+after the reset, up to and including the next end-of-frame word, is dropped without being counted. A core reset between
+frames discards nothing. After dsp_rst_n the DSP starts afresh, so nothing is discarded.
 
 A reset asserts at once in its own domain. It reaches the other domain's logic only through a synchronizer, so that
 domain sees it at a clock edge of its own.
@@ -263,6 +270,7 @@ domain sees it at a clock edge of its own.
 Throughput
 ----------
 
-At the planned eight distance units a frame of 1,024 detections with about 12 candidates a detection clusters in at most
-40,000 core_clk cycles, counted from the first detection taken to the frame summary taken, with no back-pressure on the
-output stream and the input words offered in every dsp_clk cycle.
+At every DISTANCE_UNITS setting from 6 to 10, a frame of 1,024 detections with about 12 candidates a detection clusters
+in at most 40,000 core_clk cycles, with no back-pressure on the output stream and the input words offered in every
+dsp_clk cycle. The time is counted from the first detection taken, or from the previous frame's summary taken if that
+is later, to the frame summary taken.

@@ -102,7 +102,8 @@ merge     same walk; core pairs within eps go through the queue to       neighbo
           the union-find; border points assigned
 label     root of each detection, cluster number on first sight,        moment accumulator: banks, moments;
           moment read-modify-write                                       union-find: union table
-emit      centroid division, record packing, summary, held replies      emitter: moments, output FIFO
+emit      centroid division, record packing, summary (held replies      emitter: moments, output FIFO
+          follow the phase)
 ========= ============================================================= =====================================
 
 The frame tag advances at every frame start, aborted frames included, and the first frame after a core reset uses tag
@@ -236,9 +237,10 @@ flushing 1            flushed       neither reset is seen                       
 opening  0            flushed       core_flush is seen low                        4 to 5
 ======== ============ ============= ============================================= ==============
 
-dsp_rst_n closes the port at the next dsp_clk edge and holds closing. core_rst_n reaches the port through a
-synchronizer, so det_ready and clu_valid fall two dsp_clk edges after it falls (three if the first stage goes
-metastable), and the words taken in between are flushed. The port stays closed while either reset is asserted.
+dsp_rst_n closes the port as it falls and holds the stream side in closing. core_rst_n reaches the port through a
+synchronizer, so on a core reset alone the port closes at a dsp_clk edge. A word can still move at the first two dsp_clk
+edges after core_rst_n falls, or at the first three if the synchronizer's first stage goes metastable, and input words
+taken then are flushed with the aborted frame. The port stays closed while either reset is asserted.
 
 On the core side core_flush follows the synchronized link_request, flushes the core halves and is the acknowledge. A
 hold flag, set by core_rst and cleared only by a flush after it, also crosses to the port, so a reset pulse shorter than
@@ -249,9 +251,10 @@ A dsp reset can cut opening short while an old core_flush is still in the synchr
 dsp_clk cycles, which with the two cycles of the reset itself (16.7 ns) exceed the round trip of at most 4 core_clk and
 3 dsp_clk cycles (10 ns). The margin holds for core_clk above 345 MHz.
 
-The figures below come from an RTL simulation of the link, both FIFOs and the reset synchronizers (random traffic, 300
-random resets, jittered clocks, Verilator, seed 1). A long core reset reopens sooner, as the stream side waits in
-flushing.
+The port reopens within 20 dsp_clk cycles and 8 core_clk cycles after both resets have been released. The bound allows
+for a cut opening, the eight-cycle closing wait and two synchronizers each way. The measured figures below come from an
+RTL simulation of the link, both FIFOs and the reset synchronizers (random traffic, 300 random resets, jittered clocks,
+Verilator, seed 1). A long core reset reopens sooner, as the stream side waits in flushing.
 
 =========================== ======================================= ================================
 Reset                       dsp_clk edges from release to both open core_clk cycles with link_closed
@@ -303,11 +306,12 @@ does not have.
 Budgets
 -------
 
-Cycles. The frame budget is 40,000 core_clk cycles from the first detection taken to the summary taken. The count phase
-is limited by the input stream: 1,024 words at 600 MHz take at least 1,366 core_clk cycles. The prefix phase costs two
-cycle-table accesses for each of the 2,048 cells (about 4,100 cycles), scatter up to three cycles for each detection
-and label about two. The column walk costs about one cell-table read for an empty column and a few reads plus one cycle
-for each candidate of an occupied one. The merge phase is limited by the union-find port.
+Cycles. The frame budget is 40,000 core_clk cycles from the first detection taken, or from the previous frame's summary
+taken if that is later, to the summary taken. The count phase is limited by the input stream: 1,024 words at 600 MHz
+take at least 1,366 core_clk cycles. The prefix phase costs two cycle-table accesses for each of the 2,048 cells (about
+4,100 cycles), scatter up to three cycles for each detection and label about two. The column walk costs about one
+cell-table read for an empty column and a few reads plus one cycle for each candidate of an occupied one. The merge
+phase is limited by the union-find port.
 
 The bench measures every phase through the cycle report. These are the figures of the bench at DISTANCE_UNITS 6 (signoff
 --only lock,design,bench at commit b479bfe), against the plan's figures for eight lanes:
@@ -407,8 +411,8 @@ macro's M4 obstruction (runs/trial_global_route.rst). Unrotated, every pin of al
 RTL freeze
 ----------
 
-The RTL is frozen at commit e11ee41, the last change to rtl/ and design.json. The routed runs called for no change to
-it. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit e11ee41. It changed once after that, at ddebf2d, where the stream ports close as dsp_rst_n
+falls (rtl/pcc_link_dsp.sv). Later RTL changes need a reason from a report, a review or a failing test.
 
 The frozen outline joins the limits:
 
@@ -586,7 +590,9 @@ No. Place                    Change                           Why no run catches
                                                               left from a cut OPENING cannot be taken for the answer.
                                                               What changes is the cycle in which det_ready and
                                                               clu_valid return after a reset, by four dsp_clk cycles
-                                                              either way, which the interface leaves open.
+                                                              either way. The interface bounds that cycle only from
+                                                              above, and the bench at b0e176f does not time the
+                                                              reopening.
 97  pcc_union_find.sv:589,   at chunk_start lane 1 takes      Equivalent. The chunk-start value of a lane is never
     u_union.current          current_value instead of its     read. Preload tokens go before every other item and write
                              query index (the constant that   the parent of each lane's query, lane 0 first. Lane 1's
