@@ -244,6 +244,7 @@ ECO_ROUTE_SCOPE   ?= all
 ECO_STOP_AFTER_PLACEMENT ?= 0
 ECO_STEPS         ?= design hold setup
 ECO_HOLD_MARGIN   ?=
+ECO_LEAF_MOVES    ?=
 ECO_SPEF    ?= build/signoff/$(ECO_SOURCE)/parasitics
 ECO_ORFS     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 ECO_RESULTS  = $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_VARIANT)
@@ -254,7 +255,7 @@ eco: platform
 	mkdir -p $(ECO_RESULTS)
 	cp flow/eco.tcl $(ECO_RESULTS)/eco.tcl
 	ECO_SOURCE=$(ECO_SOURCE) ECO_MODES='$(ECO_MODES)' ECO_BALANCE_GATES=$(ECO_BALANCE_GATES) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) \
-		ECO_STOP_AFTER_PLACEMENT=$(ECO_STOP_AFTER_PLACEMENT) ECO_STEPS='$(ECO_STEPS)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF)/FF.spef \
+		ECO_STOP_AFTER_PLACEMENT=$(ECO_STOP_AFTER_PLACEMENT) ECO_STEPS='$(ECO_STEPS)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_LEAF_MOVES='$(ECO_LEAF_MOVES)' ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF)/FF.spef \
 		$(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	for file in 1_2_yosys.v scan_chains.txt; do \
@@ -368,11 +369,14 @@ RELEASE_CLOCK   ?= $(RELEASE_VARIANT)_clk
 RELEASE_FINAL   ?= $(RELEASE_VARIANT)_fix
 RELEASE_HOLD_MARGIN ?= 13
 
+# Leaf buffers that the first timing ECO moves to their flops. signoff-rel8 (the flow's database
+# at ddebf2d) found 16 flops of this leaf at up to 98.9 ps of clock slew at TT (limit 60).
+RELEASE_LEAF_MOVES ?= clkbuf_2_2__f_dsp_domain_clk_regs
+
 # Flavour swaps after the clock-layer ECO. On rel7_clk (ac83c89) sign-off found u_neighbor_gate's
-# ICGx1 (LVT) driving its subtree's root buffer at 150.6 ps of slew at SS (limit 150), and the leaf
-# buffer of u_dsp_reset_sync at 61.3 ps of clock slew at TT on two flops (limit 60). The SLVT
-# flavours read 130.3 ps and 59.9 ps on the same wires (runs/release7.rst).
-RELEASE_SWAPS ?= u_neighbor_gate.u_icg ICGx1_ASAP7_75t_SL clkbuf_2_1__f_dsp_domain_clk_regs BUFx12_ASAP7_75t_SL
+# ICGx1 (LVT) driving its subtree's root buffer at 150.6 ps of slew at SS (limit 150); its SLVT
+# flavour read 130.3 ps on the same wires (runs/release7.rst). signoff-rel8 found 155.1 ps there.
+RELEASE_SWAPS ?= u_neighbor_gate.u_icg ICGx1_ASAP7_75t_SL
 
 release: platform
 	$(MAKE) --no-print-directory release-eco
@@ -381,7 +385,8 @@ release: platform
 release-eco: platform
 	-$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)
 	test -s build/signoff/$(RELEASE_VARIANT)/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)/parasitics/FF.spef
-	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
+	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
+		ECO_LEAF_MOVES='$(RELEASE_LEAF_MOVES)'
 	-$(MAKE) --no-print-directory -o finish signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)_eco
 	test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/FF.spef
 	$(MAKE) --no-print-directory hold-gap ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)

@@ -104,7 +104,10 @@ proc load_mode {mode} {
     }
     set_propagated_clock [all_clocks]
     sta::delays_invalid
-    puts "eco: $mode mode, [llength $nets] changed nets on estimated parasitics, $clock_nets changed clock nets on the SPEF's"
+    foreach name $::moved_nets {
+        est::estimate_parasitic_net [sta::find_net $name]
+    }
+    puts "eco: $mode mode, [llength $nets] changed nets on estimated parasitics, $clock_nets changed clock nets on the SPEF's, [llength $::moved_nets] nets of moved leaf buffers on estimates"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
@@ -242,6 +245,58 @@ if {[info exists ::env(ECO_BALANCE_GATES)] && $::env(ECO_BALANCE_GATES)} {
         }
     }
     puts "eco: [llength $balance_buffers] gate balance buffers"
+}
+
+# LEAF PLACEMENT
+# The tree step leaves a leaf buffer at its tree tap, which can lie far from most of its flops:
+# on signoff-rel8 clkbuf_2_2__f_dsp_domain_clk_regs stood 42 um west of 15 of its 17 flops, and
+# the 73 um of M2 and M3 leaf wire between them gave those flops 98.9 ps of clock slew at TT
+# (limit 60). Each buffer in ECO_LEAF_MOVES moves to the mean location of its flops, before the
+# hold repair, so that the repair sees the new clock arrivals. Its input and output nets are timed
+# on placement estimates with the routed trunks' RC (as flow/cts_post.tcl) until they are routed.
+set ::moved_nets {}
+if {[info exists ::env(ECO_LEAF_MOVES)] && $::env(ECO_LEAF_MOVES) ne ""} {
+    set_wire_rc -clock -resistance 0.0155 -capacitance 0.105
+    # est::estimate_parasitic_net stops with a segmentation fault until the estimator has run once
+    # in the session; load_mode reads the SPEF over this estimate.
+    estimate_parasitics -placement
+    foreach name $::env(ECO_LEAF_MOVES) {
+        set buffer [$block findInst $name]
+        if {$buffer eq "NULL" || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+            error "eco.tcl: ECO_LEAF_MOVES names $name, which is not a buffer of this database"
+        }
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+            error "eco.tcl: $name does not drive a clock net"
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set flops 0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {![regexp {^(DFF|SDF)} [[$sink getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+                error "eco.tcl: $name drives [$sink getName]/[[$iterm getMTerm] getName], not only flop clock pins"
+            }
+            set box [$sink getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr flops
+        }
+        if {!$flops} {
+            error "eco.tcl: $name drives no flop"
+        }
+        set box [$buffer getBBox]
+        lassign [$buffer getLocation] old_x old_y
+        set x [expr {round($sum_x / $flops - [$box getDX] / 2.0)}]
+        set y [expr {round($sum_y / $flops - [$box getDY] / 2.0)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend ::moved_nets [$input getName] [$output getName]
+        puts [format "eco: leaf buffer %s (%d flops) moved from %.2f %.2f to %.2f %.2f um" $name $flops \
+            [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
 }
 
 # REPAIR
