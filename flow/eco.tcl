@@ -63,6 +63,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # delay with a reference pin on a port; the timer is cleared between modes, so their record of
 # such delays is cleared with it.
 set ::clock_tree_built 1
+set ::moved_nets {}
 proc load_mode {mode} {
     sta::clear_sta
     if {[info exists ::clock_arrival::referenced]} {
@@ -254,7 +255,6 @@ if {[info exists ::env(ECO_BALANCE_GATES)] && $::env(ECO_BALANCE_GATES)} {
 # (limit 60). Each buffer in ECO_LEAF_MOVES moves to the mean location of its flops, before the
 # hold repair, so that the repair sees the new clock arrivals. Its input and output nets are timed
 # on placement estimates with the routed trunks' RC (as flow/cts_post.tcl) until they are routed.
-set ::moved_nets {}
 if {[info exists ::env(ECO_LEAF_MOVES)] && $::env(ECO_LEAF_MOVES) ne ""} {
     set_wire_rc -clock -resistance 0.0155 -capacitance 0.105
     # est::estimate_parasitic_net stops with a segmentation fault until the estimator has run once
