@@ -342,9 +342,11 @@ clock-eco: platform
 # Every result from committed files, in an empty build folder: the flow to GDS in the variant
 # RELEASE_VARIANT and its full sign-off run, whose parasitics the timing ECO reads; the ECO into
 # $(RELEASE_VARIANT)_eco (gate balance, hold and setup in both modes, every net routed again)
-# and its full sign-off run; a second hold round on those parasitics into $(RELEASE_VARIANT)_eco2
-# (hold only, every net routed again: with only the changed nets routed again, the router left
-# 340 markers between clock wires and the rails on b75483a's run); then release-final.
+# and its full sign-off run; a second round on those parasitics into $(RELEASE_VARIANT)_eco2
+# (slew, capacitance and hold, every net routed again: with only the changed nets routed again, the
+# router left 340 markers between clock wires and the rails on b75483a's run; signoff-rel8_eco
+# found one data net at 151.8 ps of slew at SS, limit 150, that only repair_design mends); then
+# release-final.
 # An ECO variant has no stage stamps, so its sign-off runs are made with -o finish. The first
 # two sign-off runs are expected to fail on the misses that the next ECO repairs, so their
 # verdicts do not stop the target; their parasitics must exist. The second round repairs, on the
@@ -391,7 +393,7 @@ release-eco: platform
 	test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/FF.spef
 	$(MAKE) --no-print-directory hold-gap ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
 	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT)_eco ECO_VARIANT=$(RELEASE_VARIANT)_eco2 ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
-		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS=hold
+		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS='design hold'
 
 release-final: platform
 	$(MAKE) --no-print-directory clock-eco ECO_SOURCE=$(RELEASE_VARIANT)_eco2 ECO_VARIANT=$(RELEASE_CLOCK)
