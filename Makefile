@@ -245,6 +245,7 @@ ECO_STOP_AFTER_PLACEMENT ?= 0
 ECO_STEPS         ?= design hold setup
 ECO_HOLD_MARGIN   ?=
 ECO_LEAF_MOVES    ?=
+ECO_SLEW_MARGIN   ?=
 ECO_SPEF    ?= build/signoff/$(ECO_SOURCE)/parasitics
 ECO_ORFS     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 ECO_RESULTS  = $(BUILD_DIR)/results/asap7/sundog_pcc/$(ECO_VARIANT)
@@ -255,7 +256,7 @@ eco: platform
 	mkdir -p $(ECO_RESULTS)
 	cp flow/eco.tcl $(ECO_RESULTS)/eco.tcl
 	ECO_SOURCE=$(ECO_SOURCE) ECO_MODES='$(ECO_MODES)' ECO_BALANCE_GATES=$(ECO_BALANCE_GATES) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) \
-		ECO_STOP_AFTER_PLACEMENT=$(ECO_STOP_AFTER_PLACEMENT) ECO_STEPS='$(ECO_STEPS)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_LEAF_MOVES='$(ECO_LEAF_MOVES)' ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF)/FF.spef \
+		ECO_STOP_AFTER_PLACEMENT=$(ECO_STOP_AFTER_PLACEMENT) ECO_STEPS='$(ECO_STEPS)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_LEAF_MOVES='$(ECO_LEAF_MOVES)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF)/FF.spef \
 		$(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	for file in 1_2_yosys.v scan_chains.txt; do \
@@ -393,7 +394,7 @@ release-eco: platform
 	test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/FF.spef
 	$(MAKE) --no-print-directory hold-gap ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
 	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT)_eco ECO_VARIANT=$(RELEASE_VARIANT)_eco2 ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
-		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS='design hold'
+		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS='design hold' ECO_SLEW_MARGIN=3
 
 release-final: platform
 	$(MAKE) --no-print-directory clock-eco ECO_SOURCE=$(RELEASE_VARIANT)_eco2 ECO_VARIANT=$(RELEASE_CLOCK)

@@ -306,10 +306,14 @@ if {[info exists ::env(ECO_LEAF_MOVES)] && $::env(ECO_LEAF_MOVES) ne ""} {
 # sets it (RELEASE_HOLD_MARGIN).
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne "" ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 puts "eco: hold margin $hold_margin"
+# ECO_SLEW_MARGIN (percent of the slew limit) lets repair_design mend nets just under the limit,
+# since routing every net again moves their slew by a few ps (signoff-rel8_eco: 151.8 ps at SS on
+# a net that signoff-rel8 passed).
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne "" ? $::env(ECO_SLEW_MARGIN) : 0}]
 foreach mode $::env(ECO_MODES) {
     load_mode $mode
     if {"design" in $steps} {
-        repair_design
+        repair_design -slew_margin $slew_margin
     }
     if {"hold" in $steps} {
         repair_timing -hold -hold_margin $hold_margin
