@@ -74,12 +74,13 @@ rel7):
     make release NUM_CORES=12
 
 It runs `make release-eco`: the flow to GDS in the variant `release`, its sign-off run, the timing ECO into
-`release_eco` (13 ps hold margin, then make hold-gap) and its sign-off run, and a second hold round into `release_eco2`; then `make
+`release_eco` (13 ps hold margin; the leaf buffers in RELEASE_LEAF_MOVES move to their flops first; then make
+hold-gap) and its sign-off run, and a second round (slew with a 3% margin, and hold) into `release_eco2`; then `make
 release-final`: the clock-layer ECO into `release_clk` (flow/clock_layers.tcl: clock nets off their layers routed
 again alone under hard layers with every other net's wires typed FIXED, then a clean and a repair pass on the
 router's markers; one openroad session a pass, six passes of up to about 25 minutes and 45 GB; a pass whose inputs
 are unchanged in content is not run again), the swap ECO into `release_fix` (flow/eco_swap.tcl: the cells in
-RELEASE_SWAPS take their SLVT flavour, wires kept), sign-off's parasitics group alone, the hand-off views into
+RELEASE_SWAPS, now u_neighbor_gate's clock gate alone, take their SLVT flavour, wires kept), sign-off's parasitics group alone, the hand-off views into
 build/views/release_fix/, and the full sign-off run (recorded in runs/signoff.csv) with the project's own scripts and
 the view checks on that database. `make release-final` alone restarts from the clock-layer ECO. When the new views
 differ from the committed ones, the recorded run fails on rebuilt; `make views-commit FLOW_VARIANT=release_fix`, a
