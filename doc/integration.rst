@@ -5,12 +5,13 @@ Sundog-PCC is placed in the chip as one hard macro. It is a flat ASAP7 block wit
 trees and scan chains, and a supply mesh up to M9. The chip connects the two dsp_clk streams, three clock pins, two
 resets, the test controls and the M9 supply straps, and it places the block as it was built.
 
-The block handed off is release 1.3, run rel7_fix, whose recorded sign-off run signoff-rel7_fix ended in SIGNOFF PASS
-(runs/release7.rst): setup +52.5 ps, hold +9.7 ps at SS, +21.2 ps at TT and +12.9 ps at FF, IR drop 1.39% on the
-worse rail, 49.04 mW, cell area 10,752 um2. Its pins, outline and supply straps are those of releases 1.0 to 1.2,
-and its clock tree balances the clock gates in the tree stage. Unless another run is named, the other figures here
-come from release 1.0 (run rel3_eco2, runs/release3.rst) and have not been measured again on release 1.3; the clock
-insertion delays, skew and hold buffer counts of release 1.3 are in runs/release7.rst. The block has 66,187 cells
+The block handed off is release 1.4, run rel8_fix, whose recorded sign-off run signoff-rel8_fix ended in SIGNOFF PASS
+(runs/release8.rst): setup +52.3 ps, hold +8.2 ps at FF, +10.5 ps at SS and +21.6 ps at TT, IR drop 1.39% on the
+worse rail, 48.96 mW, cell area 10,732 um2. Its pins, outline and supply straps are those of releases 1.0 to 1.3.
+Its core_clk skew at SS is 102.2 ps, above the 80 ps target, and its Liberty views differ from the block's own port
+timing by up to 5.85 ps (SS) and 19.77 ps (FF) against the project's 5 ps (both open, runs/release8.rst). Unless
+another run is named, the other figures here come from release 1.0 (run rel3_eco2, runs/release3.rst) and have not
+been measured again on release 1.4. The block has 66,493 cells
 after synthesis and 87,266 logic cells after the timing ECOs of release 1.0 (make check-layout on rel3_eco2).
 
 Outline and placement
@@ -219,7 +220,7 @@ Views
 -----
 
 ``make views FLOW_VARIANT=release_fix`` writes the views of the signed-off database into build/views/release_fix/,
-and ``make check-views`` checks them. The LEF and both Liberty views of release 1.3 (rel7_fix) are committed under
+and ``make check-views`` checks them. The LEF and both Liberty views of release 1.4 (rel8_fix) are committed under
 views/.
 doc/plan.rst (Hand-off views) gives how they are written and the 5 ps tolerance of the Liberty check.
 

@@ -47,6 +47,11 @@ rel7_eco    ac83c89  timing ECO    +43 (28) 0        +8 (28)  -          0     2
 rel7_eco2   ac83c89  hold ECO (29) -        -        -        -          -     20,459       release7.rst
 rel7_clk    ac83c89  clock ECO(30) +53 (30) 0        +13 (30) -          0     20,459       release7.rst
 rel7_fix    c05bc03  swap ECO (31) +53 (31) 0        +13 (31) -          0     20,459       release7.rst
+rel8        ddebf2d  GDS (32)      +45 (32) 0        -6 (32)  0          0     20,281       release8.rst
+rel8_eco    8896d75  timing (33)   -        -        +7 (33)  -          -     -            release8.rst
+rel8_eco2   6c1db92  ECO (34)      -        -        -        -          -     20,439       release8.rst
+rel8_clk    6c1db92  clock ECO(35) -        -        -        -          -     20,439       release8.rst
+rel8_fix    6c1db92  swap ECO (35) +52 (35) 0        +8 (35)  -          0     20,439       release8.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -164,5 +169,21 @@ rel7_clk's, whose cells are the same.
 recorded sign-off run at ab0f1e6: signoff-rel7_fix, SIGNOFF PASS with 29 passed. Its worst hold, +9.7 ps, is in
 shift mode at SS; make check-layout: clock_layers passes, utilization 34.6% (listed).
 
+(32) make release at ddebf2d from an empty build folder (runs/release8.rst), with the stream-port reset fix. Judged
+by signoff-rel8, which failed hold (as the ECO expects), two data slews at u_neighbor_gate's ICG and the TT clock slew
+of one dsp_clk leaf (98.9 ps against 60); the same database was judged again, with the same figures, by make release
+at f5dc2e1.
+
+(33) The first ECO round at 8896d75, with the leaf buffer clkbuf_2_2__f_dsp_domain_clk_regs moved to its flops.
+signoff-rel8_eco was stopped after every group but drc had run: slack and clocks passed, electrical failed (8 pins at
+151 to 153 ps at SS). Its hold figure is the FF one from the timing reports; WNS and area were not read.
+
+(34) The second round at 6c1db92: repair_design with a 3% slew margin (2 buffers) and hold (289 hold buffers); no
+sign-off run of it alone. Area is rel8_fix's, whose cells are the same but for one clock gate's flavour.
+
+(35) release-final's clock-layer ECO and swap ECO at 6c1db92, the views at a60f97a, and the recorded sign-off run at
+918d074: signoff-rel8_fix, SIGNOFF PASS with 29 passed. make check-layout: clock_layers passes, clock_skew fails
+(core_clk 102.2 ps at SS), utilization 34.5% (listed); make check-views fails on both Liberty views (listed).
+
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
-run signoff-rel7_fix, the last run with --record.
+run signoff-rel8_fix, the last run with --record.

@@ -7,54 +7,57 @@ frame summary on a second stream. It is one flat block on ASAP7 with ten fakeram
 with both streams on a 600 MHz asynchronous dsp_clk, and it is handed to chip integration as a hard macro
 (doc/integration.rst).
 
-![Clock nets of release 1.3 (run rel7_fix): trunks on M5-M7, leaves on M2-M4, macros outlined](runs/rel7_fix.png)
+![Clock nets of release 1.4 (run rel8_fix): trunks on M5-M7, leaves on M2-M4, macros outlined](runs/rel8_fix.png)
 
 The cell table stands unrotated at the west edge with its pins facing east, the sort list and the four detection banks
 along the north edge, the union table and moment macros at the north-east corner, and the stream pins along the south
 edge. The die is 346.14 x 174.15 um, fixed at RTL freeze.
 
 ## Status
-Release 1.3 is the database rel7_fix (runs/release7.rst). `make release NUM_CORES=12` built it at commit ac83c89 as one
-command from an empty build folder (14:54 to 19:14, 4 h 20 min): the flow to GDS, both timing ECO rounds and the
-clock-layer ECO. The tree stage now balances the clock gates on the routed trunks' wire RC, so the timing ECO's gate
-balance added 2 stages where release 1.2's added 9 (runs/gate_balance.rst), and the ECO session reads the SPEF before
-the mode's SDC (runs/hold_margin.rst). Hold buffers fell from 11,245 to 9,537 (flow 7,766, ECO rounds 1,558 and 213;
-instances named hold<N>). That run's recorded sign-off failed on one data slew (150.6 ps at SS against 150) and one
-clock slew at TT (61.3 ps against 60) after the clock-layer ECO. A swap ECO (flow/eco_swap.tcl, commit c05bc03) gives
-the two driving cells their SLVT flavour with the wires kept, and the steps of release-final ran again at c05bc03
-with the clock-layer passes kept by their stamps. After the new views were committed (3ab9d34) and the stamps' list of scripts that no flow stage reads gained
-flow/eco_swap.tcl (ab0f1e6), the recorded run at ab0f1e6, **signoff-rel7_fix, ended in SIGNOFF PASS** (29 passed; not applicable: frozen, antenna, levels,
-faults, record), in both modes at every corner. runs/signoff.csv holds its
-figures. The project's own scripts pass on rel7_fix, clock_layers among them (0 wires off), except utilization
-(34.6% against the 53% starting figure), which stands in signoff/pending with its cause. `signoff run --release` was not run on
-release 1.3.
+Release 1.4 is the database rel8_fix (runs/release8.rst). It carries the stream-port fix of ddebf2d: det_ready and
+clu_valid close as dsp_rst_n falls, and sign-off times the new path from dsp_rst_n through the synchronizer's clear
+pin to both ports (func.sdc follows preset and clear arcs). The build folder started empty in a fresh worktree.
+`make release NUM_CORES=12` at ddebf2d built the flow (02:51 to about 03:46); its sign-off run failed the TT clock
+slew on one dsp_clk leaf (98.9 ps against 60), whose buffer stood 42 um from most of its flops. The first timing ECO
+round now moves that buffer to its flops (RELEASE_LEAF_MOVES, f5dc2e1 and 8896d75), and the second round repairs
+slew with a 3% margin as well as hold (728fb27, 6c1db92). make release at f5dc2e1 kept the flow stages by their
+stamps and stopped in the first ECO round; the remaining steps of release-eco ran by hand as make release runs them
+(first round at 8896d75, second at 6c1db92), and release-final ran at 6c1db92 (the clock-layer ECO, the swap ECO of
+u_neighbor_gate's clock gate, sign-off's parasitics). The view writer's check was narrowed to the port figures
+(a60f97a), the views were committed (918d074), and the recorded run at 918d074, **signoff-rel8_fix, ended in SIGNOFF
+PASS** (29 passed; not applicable: frozen, antenna, levels, faults, record), in both modes at every corner.
+runs/signoff.csv holds its figures. Release 1.4 is therefore not the product of one make call at one commit; make
+release at 918d074 runs the same steps in one call, and has not been run so.
 
-Release 1.2 (tag v1.2, rel6_clk, runs/release6.rst), 1.1 (tag v1.1, rel5_clk) and 1.0 (rel3_eco2) balanced the
-clock gates in the timing ECO. The trials that led to the clock-layer ECO are in runs/clock_layers.rst, and the scan
-chain order that would remove most of the remaining hold buffers in runs/scan_chain_order.rst.
+The swap ECO of release 1.3 (c05bc03) also gave clkbuf_2_1__f_dsp_domain_clk_regs its SLVT flavour, for the reset
+synchronizer's leaf; on release 1.4 that leaf is not over the limit, and RELEASE_SWAPS no longer names it.
+Release 1.3 (tag v1.3, rel7_fix, runs/release7.rst), 1.2 (tag v1.2, rel6_clk), 1.1 (tag v1.1, rel5_clk) and 1.0
+(rel3_eco2) came before the port fix. The trials that led to the clock-layer ECO are in runs/clock_layers.rst, and the
+scan chain order that would remove most of the remaining hold buffers in runs/scan_chain_order.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Workload frame, clustered scene | at most 40,000 cycles | 26,384 cycles | signoff-rel7_fix (bench) |
-| Worst measured frame (one detection per cell) | at most 40,000 cycles | 27,528 cycles | signoff-rel7_fix (bench) |
-| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff-rel7_fix (bench, gatesim) |
-| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | signoff-rel7_fix |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 80% (29 of 30, 16 of 20) | signoff-rel7_fix |
-| Equivalence, synthesized against final netlist | equivalent | passed, 11,017 registers | signoff-rel7_fix |
-| Setup, func, SS with aged derate and 5% OCV | at least 0 | +52.5 ps | signoff-rel7_fix |
-| Hold, func and shift, every corner | at least 0 | +9.7 ps (SS, shift), +21.2 ps (TT), +12.9 ps (FF) | signoff-rel7_fix |
-| Transition, data / clock pins | 150 / 60 ps | passed; clock 59.9 ps at TT | signoff-rel7_fix |
-| Static IR drop | at most 2% | 1.39% on the worse rail (9.7 mV) | signoff-rel7_fix |
-| DRC deck, LVS (no class beyond a stock block's) | none | passed | signoff-rel7_fix |
-| Die area | at most 60,281 um2 | 60,280 um2 | signoff-rel7_fix (goals) |
-| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, rel7_fix |
-| Clock skew per domain (register arrival spread) | 80 ps | core_clk 69.2 ps, dsp_clk 22.6 ps at SS | make check-layout, rel7_fix |
-| Clock trunks on M5-M7, leaves on M2-M4 | no wire off | 0 wires off (release 1.0: 58) | make check-layout, rel7_fix |
-| SLVT share of cells | at most 25% | 5.4% | make check-layout, rel7_fix |
-| Utilization | 53% starting figure | 34.6%, open (frozen 2:1 outline) | make check-layout, rel7_fix |
-| Liberty views against the block's port timing | within 5 ps | 3.11 ps (SS), 1.23 ps (FF) | make check-views, rel7_fix |
-| Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,187 | signoff-rel7_fix (size) |
-| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 782 s (NUM_CORES=4) | bash .ci/run in a fresh clone of ab0f1e6, env -i, empty HOME |
+| Workload frame, clustered scene | at most 40,000 cycles | 26,384 cycles | signoff-rel8_fix (bench) |
+| Worst measured frame (one detection per cell) | at most 40,000 cycles | 27,528 cycles | signoff-rel8_fix (bench) |
+| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff-rel8_fix (bench, gatesim) |
+| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | signoff-rel8_fix |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 80% (29 of 30, 16 of 20) | signoff-rel8_fix |
+| Equivalence, synthesized against final netlist | equivalent | passed, 11,017 registers | signoff-rel8_fix |
+| Setup, func, SS with aged derate and 5% OCV | at least 0 | +52.3 ps | signoff-rel8_fix |
+| Hold, func and shift, every corner | at least 0 | +8.2 ps (FF), +10.5 ps (SS, shift), +21.6 ps (TT) | signoff-rel8_fix |
+| dsp_rst_n to det_ready and clu_valid, SS | within the 1,250 ps reset bound | +172.8 ps and +140.8 ps of slack | timing session on rel8_fix, sign-off SS parasitics (runs/release8.rst) |
+| Transition, data / clock pins | 150 / 60 ps | passed; clock 44.2 ps at TT | signoff-rel8_fix |
+| Static IR drop | at most 2% | 1.39% on the worse rail (9.7 mV) | signoff-rel8_fix |
+| DRC deck, LVS (no class beyond a stock block's) | none | passed | signoff-rel8_fix |
+| Die area | at most 60,281 um2 | 60,280 um2 | signoff-rel8_fix (goals) |
+| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, rel8_fix |
+| Clock skew per domain (register arrival spread) | 80 ps | core_clk 102.2 ps at SS (open), 66.4 ps at FF; dsp_clk 30.3 ps at SS | make check-layout, rel8_fix |
+| Clock trunks on M5-M7, leaves on M2-M4 | no wire off | 0 wires off | make check-layout, rel8_fix |
+| SLVT share of cells | at most 25% | 5.3% | make check-layout, rel8_fix |
+| Utilization | 53% starting figure | 34.5%, open (frozen 2:1 outline) | make check-layout, rel8_fix |
+| Liberty views against the block's port timing | within 5 ps | open: 5.85 ps (SS, clu_ready setup), 19.77 ps (FF, clu_valid early fall) | make check-views, rel8_fix |
+| Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,493 | signoff-rel8_fix (size) |
+| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 1,149 s (NUM_CORES=3, beside the ECO) | bash .ci/run in a fresh clone of 6c1db92, env -i, empty HOME |
 
 ## Commands
 
@@ -85,7 +88,7 @@ build/views/release_fix/, and the full sign-off run (recorded in runs/signoff.cs
 the view checks on that database. `make release-final` alone restarts from the clock-layer ECO. When the new views
 differ from the committed ones, the recorded run fails on rebuilt; `make views-commit FLOW_VARIANT=release_fix`, a
 commit, and the last step of release-final again at that commit (`make -k -o finish signoff check-views
-FLOW_VARIANT=release_fix SIGNOFF_FLAGS=--record`) close it, as for rel7_fix.
+FLOW_VARIANT=release_fix SIGNOFF_FLAGS=--record`) close it, as for rel8_fix.
 
 Other targets: the flow stages `make synth`, `place`, `cts`, `grt`, `route`, `finish` (each restarts from the first
 stage whose inputs changed in content), `make signoff` (sign-off and own scripts on the final database), `make eco`, `make clock-eco`, `make eco-swap`,
@@ -111,27 +114,35 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
 | constraints/, tech/ | SDC by mode with the derate file; the technology set-up script |
 | flow/, scripts/ | the flow configuration and hooks; own checks, view writers, scan simulation |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| views/ | the committed LEF and Liberty views of release 1.3, rel7_fix (generated by `make views`) |
+| views/ | the committed LEF and Liberty views of release 1.4, rel8_fix (generated by `make views`) |
 | runs/ | the runs table and a record of each run that decided something |
 
 ## Open items
-- Utilization stays at 34.6% in the frozen outline (doc/plan.rst, RTL freeze).
-- Hold repair costs 9,537 buffers on rel7_fix: 7,766 in the flow and 1,771 in the two ECO rounds. 6,415 of them
-  stand on scan links whose two flops hang on different clock leaves (rel7_eco2), because the chains are stitched
-  before the tree exists (runs/scan_chain_order.rst). Stitching them again by leaf after the tree cut the tree
-  stage's hold buffers from 7,642 to 3,803 on rel7's placement, and those of global route from 124 to 34, with
-  setup unchanged (runs/scan_restitch_trial.rst, branch leaf-chains); it has not been routed or signed off.
-- The first timing ECO round misjudges the shift-mode stream inputs into the detection FIFO rows by up to 36 ps
-  (14 misses at signoff-rel7_eco, worst -7.5 ps, mended by the second round). The reference register was ruled out;
-  the cause within the session's estimates is not isolated (runs/hold_margin.rst).
-- The ECO's gate balance still found two gates early (u_union_gate 19.4 ps, u_emit_gate 15.6 ps), on which the
-  tree stage's estimate is 9 to 29 ps off (runs/gate_balance.rst).
-- After the swap ECO the TT clock slew at u_dsp_reset_sync passes by 0.12 ps. The leaf wire makes most of it, so a
-  new route of that leaf can break it again.
+- The project's own scripts pass on rel8_fix but for three checks. make check-layout's clock_skew fails at SS: core_clk
+  spreads 102.2 ps (575.1 ps at u_clu_fifo.g_row[5].row_data[63] to 677.2 ps at u_moment.fetch_bank[0]) against the
+  80 ps target (release 1.3: 69.2 ps); the cause is not yet isolated (the first ECO round added 8 gate balance stages
+  of 26 ps each, release 1.3's 2). make check-views fails on both Liberty views: at SS clu_ready's setup slack reads
+  5.85 ps more pessimistic in the view than in the block (tolerance 5 ps; baking the derates moves it 5.4 ps, through
+  the read pointer's XOR arcs), and at FF the early fall arrival of clu_valid and clu_type reads up to 19.77 ps earlier
+  in the view (3 failures, cause not isolated; both ports now have a dsp_rst_n arc). Sign-off passed all groups,
+  rebuilt among them, so the views are the ones built from rel8_fix, but they are not within the project's 5 ps.
+- Utilization stays at 34.5% in the frozen outline (doc/plan.rst, RTL freeze).
+- Hold repair costs 9,462 buffers on rel8_fix: 7,303 in the flow and 2,159 in the two ECO rounds (scripts/scan_link_leaves.tcl).
+  6,406 of them stand on scan links whose two flops hang on different clock leaves, because the chains are stitched
+  before the tree exists (runs/scan_chain_order.rst). A restitch by leaf after the tree was tried on rel7's placement
+  but was not kept in the repository, and has not been routed or signed off.
+- The first timing ECO round misjudges the shift-mode stream inputs into the detection FIFO rows by up to 16.7 ps on
+  rel8_eco (36 ps on rel7_eco); the held endpoints were within 4.84 ps, and signoff-rel8_eco had no hold miss
+  (runs/hold_margin.rst, runs/release8.rst).
+- The tree step leaves leaf buffers at their tree taps; one was 42 um from most of its flops on rel8 and is moved by
+  name in the first ECO round (RELEASE_LEAF_MOVES). Another placement can leave another leaf so, and its name would
+  have to be listed.
 - Five mutants survive; doc/plan.rst (Verification, Mutants) gives each with its argument.
-- make release takes 4 h 20 min on 12 threads from an empty folder (rel7: 2 h 13 min to release_eco2, 1 h 42 min
-  for the clock-layer ECO, then views and sign-off), and the clock-layer passes peak at 44 to 47 GB by the router's own
-  figure, near the machine's 48 GiB: nothing that needs memory may run beside them. make finish re-merges the GDS on every call, so two targets that depend on finish must not
-  run at the same time.
+- Release 1.4 came from make release at f5dc2e1 (flow stages of the run at ddebf2d kept by their stamps), the ECO steps
+  by hand at 8896d75 and 6c1db92, and views at a60f97a; one make release from an empty folder at the final commit has
+  not run. On 12 threads the flow took about 55 minutes, each ECO round about 30 minutes, and the six clock-layer
+  passes 1 h 33 min, at up to 44 GB of the machine's 48: nothing that needs memory may run beside them. make finish
+  re-merges the GDS on every call, so two targets that depend on finish must not run at the same time.
+- `signoff run --release` was not run on release 1.4.
 - fakeram timing, power and IR figures rest on the typical-only views and are estimates; the layout checks judge the
   macros by their abstracts.
