@@ -136,6 +136,162 @@ while {$removed} {
     }
 }
 
+# LEAF BALANCE
+# The tree builder can cluster a few registers far from the rest of their branch and hang their
+# leaf on a tap near the others; its own repair of the long wire then adds buffers on the way. On
+# rel8, clknet_leaf_69_moment_clk (ten u_moment bank registers at x = 121 um, its tap at 280 um,
+# two repair buffers between) came 61.7 ps after its branch's mean at this stage and 62.0 ps at
+# sign-off, and set core_clk's skew (scripts/gate_arrivals.tcl, runs/release9.rst). A branch is the
+# ungated tree of a clock mux or the subtree of one clock gate. Each leaf whose registers' mean
+# arrival lies more than 20 ps from its branch's mean has its own feed, the chain of buffers that
+# drives it alone, hung on another net of the same branch. The candidates are the three nets
+# whose driver's arrival, plus the chain's present delay, comes nearest the branch's mean (within
+# 15 ps the nearest to the chain's head); each is tried in one timing update a round, and the best
+# is kept where it brings the leaf at least 5 ps nearer the mean. The chain's buffers stay where
+# they are.
+set leaf_window 20.0
+estimate_parasitics -placement
+proc driver_output {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc net_flops {net} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]
+                && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend flops [$iterm getInst]
+        }
+    }
+    return $flops
+}
+
+proc flop_mean {flops} {
+    return [mean [lmap flop $flops {pin_arrival $flop CLK}]]
+}
+
+# Branches: the root nets of each mux's ungated tree and of each gate's subtree.
+set branch_roots {}
+foreach mux {u_core_clock_mux.u_mux u_dsp_clock_mux.u_mux} {
+    set root [[[$block findInst $mux] findITerm Y] getNet]
+    lappend branch_roots $root
+    foreach gate [lindex [buffered_tree $root] 2] {
+        lappend branch_roots [[$gate findITerm GCLK] getNet]
+    }
+}
+set moves {}
+foreach root $branch_roots {
+    lassign [buffered_tree $root] nets flops
+    if {![llength $flops]} continue
+    # Inverters with a load would make some nets of the branch inverted; none is expected.
+    foreach net $nets {
+        set driver [driver_output $net]
+        if {$driver ne "" && [regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
+            error "cts_post.tcl: [[$driver getInst] getName] inverts a net of the branch of [$root getName]"
+        }
+    }
+    set target [flop_mean $flops]
+    set arrivals [dict create]
+    foreach net $nets {
+        set driver [driver_output $net]
+        if {$driver ne ""} {
+            dict set arrivals [$net getName] [pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
+        }
+    }
+    foreach net $nets {
+        set leaf_flops [net_flops $net]
+        if {![llength $leaf_flops]} continue
+        set leaf_mean [flop_mean $leaf_flops]
+        if {abs($leaf_mean - $target) <= $leaf_window} continue
+        # The chain: up from the leaf's driver while the buffer's input net has no other load.
+        set head [[driver_output $net] getInst]
+        set chain [list [$net getName]]
+        while 1 {
+            set feed [[$head findITerm A] getNet]
+            set loads 0
+            foreach iterm [$feed getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            set driver [driver_output $feed]
+            if {$loads != 1 || $driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+            lappend chain [$feed getName]
+            set head [$driver getInst]
+        }
+        if {![dict exists $arrivals [$feed getName]]} {
+            puts "cts_post: leaf [$net getName] ([llength $leaf_flops] flops, [format %+.1f [expr {$leaf_mean - $target}]] ps) has no timed feed, left"
+            continue
+        }
+        set delay [expr {$leaf_mean - [dict get $arrivals [$feed getName]]}]
+        lassign [$head getLocation] head_x head_y
+        set ranked {}
+        dict for {name arrival} $arrivals {
+            if {$name eq [$feed getName] || $name in $chain} continue
+            # Only buffers drive a new feed: a clock gate (ICGx1) or a mux would drive the
+            # chain's wire weakly.
+            set driver [[driver_output [$block findNet $name]] getInst]
+            if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+            set error [expr {abs($arrival + $delay - $target)}]
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+            lappend ranked [list [expr {$error <= 15.0 ? $distance : 1e12 + $error}] $name]
+        }
+        set ways [lmap item [lrange [lsort -real -index 0 $ranked] 0 2] {lindex $item 1}]
+        lappend moves [list $head [$feed getName] $ways $leaf_flops $target $leaf_mean [$net getName]]
+    }
+}
+set kept 0
+if {[llength $moves]} {
+    set best [dict create]
+    for {set round 0} {$round < 3} {incr round} {
+        set tried {}
+        foreach move $moves {
+            lassign $move head feed ways
+            if {$round < [llength $ways]} {
+                [$head findITerm A] disconnect
+                [$head findITerm A] connect [$block findNet [lindex $ways $round]]
+                lappend tried $move
+            }
+        }
+        if {![llength $tried]} break
+        estimate_parasitics -placement
+        foreach move $tried {
+            lassign $move head feed ways leaf_flops target
+            set error [expr {abs([flop_mean $leaf_flops] - $target)}]
+            if {![dict exists $best [$head getName]] || $error < [lindex [dict get $best [$head getName]] 1]} {
+                dict set best [$head getName] [list [lindex $ways $round] $error]
+            }
+            [$head findITerm A] disconnect
+            [$head findITerm A] connect [$block findNet $feed]
+        }
+    }
+    foreach move $moves {
+        lassign $move head feed ways leaf_flops target leaf_mean leaf
+        set before [expr {abs($leaf_mean - $target)}]
+        if {[dict exists $best [$head getName]]} {
+            lassign [dict get $best [$head getName]] way error
+            if {$error <= $before - 5.0} {
+                [$head findITerm A] disconnect
+                [$head findITerm A] connect [$block findNet $way]
+                incr kept
+                puts [format "cts_post: leaf %s (%d flops) %+.1f ps from its branch; feed %s moved from %s to %s, %.1f ps off" \
+                    $leaf [llength $leaf_flops] [expr {$leaf_mean - $target}] [$head getName] $feed $way $error]
+                continue
+            }
+        }
+        puts [format "cts_post: leaf %s (%d flops) %+.1f ps from its branch; no way nearer by 5 ps, left on %s" \
+            $leaf [llength $leaf_flops] [expr {$leaf_mean - $target}] $feed]
+    }
+    estimate_parasitics -placement
+}
+puts "cts_post: [llength $moves] leaves more than $leaf_window ps from their branch, $kept moved"
+
 # MACRO CLOCK PINS
 # Each macro joins the leaf net whose driver stands nearest its clock pin, among the leaves
 # that its old net reaches through buffers alone (no clock gate). A long leaf wire to the

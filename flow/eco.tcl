@@ -151,11 +151,18 @@ global_route -start_incremental
 # The tree step places each clock gate by placement-estimated arrivals. On route3's sign-off
 # parasitics the u_neighbor_gate subtree (3,322 flops) came 55 ps before the ungated flops of
 # core_clk, and u_emit_gate 35 ps, which broke the 80 ps skew target. With ECO_BALANCE_GATES=1
-# each gate whose registers' mean arrival (func mode, slow corner, sign-off parasitics) lies at
-# least half a stage before its domain's ungated flops gets BUFx2 (RVT) stages on its clock
-# input, as many as the gap holds. A stage is counted at 26 ps, the slow-corner delay of the
-# same buffers in the shift-mode balance chain on signoff-r3g (26.0 to 26.7 ps each); arrivals
-# are not measured again after an insertion, since the split net loses its parasitics.
+# each gate may get BUFx2 (RVT) stages on its clock input. The stages are chosen for the spread
+# of the domain's register arrivals (func mode, slow corner, sign-off parasitics), the figure
+# that the skew target bounds, not for the branches' means: on rel8 the balance by means gave
+# u_moment_gate a stage for its mean 18.3 ps early, and moved its latest leaf, 62 ps after that
+# mean, to the domain's latest arrival (skew 102.2 ps at SS, runs/release9.rst). For each lower
+# bound of the arrival window, each gate takes the fewest stages that bring its earliest register
+# to the bound, and the bound with the narrowest window wins; within 2 ps of it, the fewest
+# stages. The ungated flops take no stage, and no gate more than three. A stage is counted at
+# 33 ps: the mean shift of the eight branches that rel8_eco's balance moved by one stage was
+# 31.0 to 36.4 ps, mean 33.2 ps (signoff-rel8 against signoff-rel8_eco parasitics, with
+# scripts/gate_arrivals.tcl). Arrivals are not measured again after an insertion, since the
+# split net loses its parasitics.
 proc clock_sinks {net} {
     set registers {}
     set gates {}
@@ -186,37 +193,97 @@ proc clock_sinks {net} {
     return [list $registers $gates]
 }
 
-proc mean_arrival {pins} {
+# Mean, earliest and latest rising arrival over the pins.
+proc arrival_range {pins} {
     set sum 0.0
+    set early ""
+    set late ""
     foreach pin $pins {
         set arrival [get_property [get_pins $pin] arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             error "eco.tcl: no clock arrival at $pin"
         }
         set sum [expr {$sum + $arrival}]
+        if {$early eq "" || $arrival < $early} {
+            set early $arrival
+        }
+        if {$late eq "" || $arrival > $late} {
+            set late $arrival
+        }
     }
-    return [expr {$sum / [llength $pins]}]
+    return [list [expr {$sum / [llength $pins]}] $early $late]
+}
+
+# Stages for each group {name early late} against the ungated flops' window, as above. Returns
+# the window and a stage count for each group, in order.
+proc balance_stages {free_early free_late groups stage_delay} {
+    set bounds [list $free_early]
+    foreach group $groups {
+        lassign $group name early late
+        for {set stages 0} {$stages <= 3} {incr stages} {
+            lappend bounds [expr {$early + $stages * $stage_delay}]
+        }
+    }
+    set options {}
+    foreach bound $bounds {
+        if {$bound > $free_early} continue
+        set low $free_early
+        set high $free_late
+        set counts {}
+        foreach group $groups {
+            lassign $group name early late
+            set stages [expr {max(0, int(ceil(($bound - $early) / $stage_delay - 1e-9)))}]
+            if {$stages > 3} {
+                set counts ""
+                break
+            }
+            lappend counts $stages
+            set low [expr {min($low, $early + $stages * $stage_delay)}]
+            set high [expr {max($high, $late + $stages * $stage_delay)}]
+        }
+        if {$counts eq ""} continue
+        lappend options [list [expr {$high - $low}] [tcl::mathop::+ 0 {*}$counts] $counts]
+    }
+    set narrowest [lindex [lsort -real -index 0 $options] 0 0]
+    set chosen ""
+    foreach option $options {
+        lassign $option window total
+        if {$window <= $narrowest + 2.0 && ($chosen eq "" || $total < [lindex $chosen 1])} {
+            set chosen $option
+        }
+    }
+    return [list [lindex $chosen 0] [lindex $chosen 2]]
 }
 
 set balance_buffers {}
 if {[info exists ::env(ECO_BALANCE_GATES)] && $::env(ECO_BALANCE_GATES)} {
     load_mode func
     set chain_cell BUFx2_ASAP7_75t_R
-    set stage_delay 26.0
+    set stage_delay 33.0
     set plan {}
     foreach mux {u_core_clock_mux.u_mux u_dsp_clock_mux.u_mux} {
         lassign [clock_sinks [[[$block findInst $mux] findITerm Y] getNet]] free gates
         if {![llength $free] || ![llength $gates]} {
             error "eco.tcl: $mux reaches [llength $free] ungated flops and [llength $gates] clock gates"
         }
-        set target [mean_arrival $free]
-        puts [format "eco: %s ungated flops %d, mean arrival %.1f ps" $mux [llength $free] $target]
+        lassign [arrival_range $free] mean free_early free_late
+        puts [format "eco: %s ungated flops %d, mean %.1f ps, %.1f to %.1f ps" $mux [llength $free] $mean $free_early $free_late]
+        set groups {}
+        set lows $free_early
+        set highs $free_late
         foreach gate $gates {
             set sinks [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
             if {![llength $sinks]} continue
-            set mean [mean_arrival $sinks]
-            set stages [expr {max(0, int(round(($target - $mean) / $stage_delay)))}]
-            puts [format "eco: %s %d registers, mean %.1f ps, %d stages" [$gate getName] [llength $sinks] $mean $stages]
+            lassign [arrival_range $sinks] mean early late
+            lappend groups [list $gate $early $late $mean [llength $sinks]]
+            set lows [expr {min($lows, $early)}]
+            set highs [expr {max($highs, $late)}]
+        }
+        lassign [balance_stages $free_early $free_late $groups $stage_delay] window counts
+        puts [format "eco: %s window %.1f ps before the balance, %.1f ps expected after it" $mux [expr {$highs - $lows}] $window]
+        foreach group $groups stages $counts {
+            lassign $group gate early late mean count
+            puts [format "eco: %s %d registers, mean %.1f ps, %.1f to %.1f ps, %d stages" [$gate getName] $count $mean $early $late $stages]
             if {$stages} {
                 lappend plan $gate $stages
             }

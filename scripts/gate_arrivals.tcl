@@ -83,31 +83,62 @@ proc clock_sinks {net} {
     return [list $registers $gates]
 }
 
-proc mean_arrival {pins} {
+# Mean, earliest and latest rising arrival over the pins, with the earliest and latest pin.
+proc arrivals {pins} {
     set sum 0.0
+    set early {}
+    set late {}
     foreach pin $pins {
         set arrival [get_property [get_pins $pin] arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             error "gate_arrivals: no clock arrival at $pin"
         }
         set sum [expr {$sum + $arrival}]
+        if {$early eq "" || $arrival < [lindex $early 0]} {
+            set early [list $arrival $pin]
+        }
+        if {$late eq "" || $arrival > [lindex $late 0]} {
+            set late [list $arrival $pin]
+        }
     }
-    return [expr {$sum / [llength $pins]}]
+    return [list [expr {$sum / [llength $pins]}] {*}$early {*}$late]
+}
+
+# Leaf nets (nets that drive registers) among the given registers' clock nets, each with its
+# registers' mean arrival, for those whose mean lies more than 20 ps from the group's mean.
+proc outlying_leaves {pins mean} {
+    set leaves [dict create]
+    foreach pin $pins {
+        set net [[[ord::get_db_block] findITerm $pin] getNet]
+        dict lappend leaves [$net getName] $pin
+    }
+    dict for {name leaf_pins} $leaves {
+        set leaf_mean [lindex [arrivals $leaf_pins] 0]
+        if {abs($leaf_mean - $mean) > 20.0} {
+            puts [format "gate_arrivals:     leaf %s, %d registers, mean %6.1f ps, %+6.1f ps from its group" \
+                $name [llength $leaf_pins] $leaf_mean [expr {$leaf_mean - $mean}]]
+        }
+    }
 }
 
 # ARRIVALS BY GATE
+# For each group: register count, mean, earliest and latest arrival, the mean's distance from the
+# ungated flops' mean, and the latest pin.
 foreach mux {u_core_clock_mux.u_mux u_dsp_clock_mux.u_mux} {
     lassign [clock_sinks [[[$block findInst $mux] findITerm Y] getNet]] free gates
     if {![llength $free] || ![llength $gates]} {
         error "gate_arrivals: $mux reaches [llength $free] ungated flops and [llength $gates] clock gates"
     }
-    set target [mean_arrival $free]
-    puts [format "gate_arrivals: %-40s %5d registers, mean %6.1f ps" "$mux ungated" [llength $free] $target]
+    lassign [arrivals $free] target early early_pin late late_pin
+    puts [format "gate_arrivals: %-40s %5d registers, mean %6.1f ps, %6.1f to %6.1f ps, latest %s" \
+        "$mux ungated" [llength $free] $target $early $late $late_pin]
+    outlying_leaves $free $target
     foreach gate $gates {
         set sinks [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
         if {![llength $sinks]} continue
-        set mean [mean_arrival $sinks]
-        puts [format "gate_arrivals: %-40s %5d registers, mean %6.1f ps, %+6.1f ps from ungated" \
-            [$gate getName] [llength $sinks] $mean [expr {$mean - $target}]]
+        lassign [arrivals $sinks] mean early early_pin late late_pin
+        puts [format "gate_arrivals: %-40s %5d registers, mean %6.1f ps, %6.1f to %6.1f ps, %+6.1f ps from ungated, latest %s" \
+            [$gate getName] [llength $sinks] $mean $early $late [expr {$mean - $target}] $late_pin]
+        outlying_leaves $sinks $mean
     }
 }
