@@ -132,10 +132,10 @@ Resets
 
 core_rst_n and dsp_rst_n are active low and asynchronous. Each asserts at once in its own domain and is released
 through a two-flop synchronizer (pcc_reset_sync), and it reaches the other domain only through synchronizers. The SDC
-bounds each reset pin's paths to 1,250 ps and drops their hold and removal checks. det_ready and clu_valid have a
-combinational path from dsp_rst_n, through the asynchronous clear of the stream side's reset synchronizer, so the chip
-must time dsp_rst_n to those two outputs. core_rst_n reaches the ports only through a synchronizer. Either reset may be
-asserted alone at any time.
+bounds each reset pin's paths to 1,250 ps and drops their hold and removal checks. det_ready, clu_valid and clu_type
+have a combinational path from dsp_rst_n, through the asynchronous clear of the stream side's reset synchronizer, so
+the chip must time dsp_rst_n to those outputs. core_rst_n reaches the ports only through a synchronizer. Either reset
+may be asserted alone at any time.
 
 ====================== =================================================================================
 Reset                  Effect at the ports (doc/interface.rst, Resets)
