@@ -45,8 +45,21 @@ proc read_text {path} {
 # PORT TIMING
 # Both sides time the stream ports against dsp_clk at the block's clock pin, with the port
 # budgets, drivers and loads of func.sdc but without the reference to the mean clock arrival,
-# which only the block has. At each stream input the setup and hold slack; at each stream output
-# the late arrival for the slow view and the early arrival for the fast (hold) view.
+# which only the block has, and with func.sdc's reset constraints. At each stream input the setup
+# and hold slack; at each stream output the late arrival for the slow view and the early arrival
+# for the fast (hold) view.
+# At SS each stream output also gives the setup slack of its paths from dsp_clk, which include
+# dsp_rst_n's, since its input delay counts from dsp_clk. At det_ready, clu_valid and clu_type this
+# is the slack of the reset bound (SS, rel8_fix: +172.75, +140.80, +136.72 and +114.21 ps), the only
+# figure that judges the view's dsp_rst_n arcs. The paths from core_clk are left out on both sides:
+# they are the output FIFO's storage rows, which func.sdc bounds from the row flops without clock
+# latency, while the view's core_clk arcs count from the block's core_clk pin, through its clock
+# tree (477 to 677 ps at SS), and the chip treats the two clocks as asynchronous
+# (doc/integration.rst). With them, the
+# wrapper timed clu_data[0] as a core_clk launch into dsp_clk at -1193.35 ps, against the block's
+# +114.31 ps from dsp_clk (SS, rel8_fix).
+# The fast view carries the early clock-to-output delays on purpose, so its setup slacks are not
+# the block's and are not compared.
 set output_side [dict get {slow max fast min} $corner]
 proc port_figures {} {
     # Builds the timing graph, which the pin properties need.
@@ -61,6 +74,17 @@ proc port_figures {} {
         foreach edge {rise fall} {
             set property arrival_${::output_side}_$edge
             lappend figures [get_full_name $port] $property [sta::pin_property [sta::get_port_pin $port] $property]
+        }
+        if {$::output_side eq "max"} {
+            # One path for each path group: the reset bound's group and dsp_clk's.
+            set slack ""
+            foreach end [find_timing_paths -from [get_clocks dsp_clk] -to $port -path_delay max -group_path_count 1] {
+                set value [sta::time_sta_ui [$end slack]]
+                if {$slack eq "" || $value < $slack} {
+                    set slack $value
+                }
+            }
+            lappend figures [get_full_name $port] slack_max_from_dsp_clk $slack
         }
     }
     return $figures
@@ -151,12 +175,36 @@ if {[get_cells -quiet u_block] eq "" || [get_lib_cells -quiet */sundog_pcc] eq "
     puts "FAIL: the wrapper did not link to the view's sundog_pcc"
     exit 1
 }
+# The resets keep the block's constraints: an input delay that starts the reset bound, the bound,
+# and no hold check. Without them dsp_rst_n is an unclocked input whose early arrival through the
+# view's dsp_rst_n arcs became the early arrival at clu_valid and clu_type, 18.05 to 19.77 ps before
+# that of the dsp_clk paths (FF, rel8_fix), a path that the block does not time for hold. The reset asserts
+# asynchronously, so the chip times dsp_rst_n as the block does, and the wrapper with it.
 set kept {}
+set reset_kinds {}
 foreach line [split $sdc "\n"] {
     if {[regexp {^(create_clock|set_clock_uncertainty|set_driving_cell|set_load) } $line]
             || [regexp {^set (outside|stream_inputs|stream_outputs) } $line]
             || [regexp {^set_(input|output)_delay \{\*\}\$outside } $line]} {
         lappend kept $line
+    } elseif {[regexp {^set_input_delay \S+ -clock \S+ \[get_ports (\w+_rst_n)\]$} $line -> reset]} {
+        lappend kept $line
+        lappend reset_kinds "input delay $reset"
+    } elseif {[regexp {^set resets } $line]} {
+        lappend kept $line
+        lappend reset_kinds "reset ports"
+    } elseif {[regexp {^set_max_delay \S+ (-ignore_clock_latency )?-from \$resets$} $line]} {
+        lappend kept $line
+        lappend reset_kinds "reset bound"
+    } elseif {[regexp {^set_false_path -hold -from \$resets$} $line]} {
+        lappend kept $line
+        lappend reset_kinds "reset hold"
+    }
+}
+foreach kind {"input delay core_rst_n" "input delay dsp_rst_n" "reset ports" "reset bound" "reset hold"} {
+    if {[llength [lsearch -all -exact $reset_kinds $kind]] != 1} {
+        puts "FAIL: constraints/func.sdc does not have exactly one line for the $kind"
+        exit 1
     }
 }
 set view_sdc $::env(CHECK_WORK)/wrapper_$tag.sdc
@@ -220,7 +268,7 @@ foreach {port property value} [port_figures] {
 }
 dict for {group item} $spread {
     lassign $item count low high
-    puts [format "liberty check %s: %-28s %3d ports, view minus block from %+.2f to %+.2f ps" $tag $group $count $low $high]
+    puts [format "liberty check %s: %-36s %3d ports, view minus block from %+.2f to %+.2f ps" $tag $group $count $low $high]
 }
 puts [format "liberty check %s: %d figures compared, largest difference %+.2f ps (%s), tolerance %.1f ps" \
     $tag $compared $worst $worst_item $tolerance_ps]
