@@ -17,6 +17,10 @@ def main():
     parser.add_argument("--clock-cells", required=True, help="instances in the clock network, one a line")
     parser.add_argument("--disabled", required=True,
                         help="arcs that the timer disables: instance, from pin, to pin and condition, tab-separated")
+    parser.add_argument("--edge-arcs", required=True,
+                        help="arcs of the pin pairs that reach one output transition from both input transitions: "
+                             "instance, from pin, to pin, condition, input and output transition, min and max delay in ps, "
+                             "tab-separated")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -65,6 +69,27 @@ def main():
             instance_name, start, end, condition = fields
             disabled.add((instance_name, start, end, condition_key(condition)))
 
+    # EDGE-SPECIFIC IOPATHS
+    # The pin pairs that reach one output transition from both input transitions (the XOR and
+    # XNOR cells; write_liberty_view.tcl lists their arcs) get one IOPATH for each input edge,
+    # with that edge's arcs' delays, instead of the merge below, which would put the larger late
+    # and the smaller early delay of both input transitions on both.
+    edge_arcs = {}
+    with open(args.edge_arcs) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 8 or fields[4] not in ("rise", "fall") or fields[5] not in ("rise", "fall"):
+                fail(f"cannot read '{line.strip()}' in {args.edge_arcs}")
+            instance_name, start, end, condition, from_edge, to_edge = fields[:6]
+            try:
+                low, high = float(fields[6]), float(fields[7])
+            except ValueError:
+                fail(f"cannot read the delays of '{line.strip()}' in {args.edge_arcs}")
+            if (instance_name, start, end, condition_key(condition)) in disabled:
+                continue
+            edge_arcs.setdefault((instance_name.replace("\\", ""), start, end), []).append((from_edge, to_edge, low, high))
+    edge_pairs_written = set()
+
     def cell_factors(celltype, instance):
         kind = "clock" if instance in clock_cells else "data"
         if celltype in factors["lib_cells"]:
@@ -112,7 +137,36 @@ def main():
     # smallest early and the largest late delay of the arcs that the timer has enabled; an IOPATH
     # without COND is put on every arc of the pair, so the earliest and latest arrivals are those
     # of the enabled arcs. Arcs that case analysis disables (the clock muxes) are left out.
-    counts = {"IOPATH": 0, "merged COND": 0, "disabled arcs left out": 0, "INTERCONNECT": 0, "dropped checks": 0}
+    counts = {"IOPATH": 0, "merged COND": 0, "disabled arcs left out": 0, "INTERCONNECT": 0, "dropped checks": 0,
+              "edge-specific pin pairs": 0}
+    timescale_ps = None
+    edge_names = {"rise": "posedge", "fall": "negedge"}
+
+    def edge_iopaths(instance, start, end, triples, early, late):
+        # The SDF's early and late delay of each output transition must each be one of the
+        # listed arcs' to it, within the rounding of the SDF's 4 digits: the listed arcs and the
+        # SDF then describe the same delays in the same unit.
+        arcs = edge_arcs[(instance, start, end)]
+        for index, to_edge in enumerate(("rise", "fall")):
+            if index >= len(triples) or triples[index] is None:
+                continue
+            written = triples[index]
+            for side in (0, 1):
+                if not any(abs(arc[2 + side] / timescale_ps - written[side]) <= 0.6e-4
+                           for arc in arcs if arc[1] == to_edge):
+                    fail(f"{instance} {start} -> {end} {to_edge}: the SDF's delay {written} is not the listed arcs'")
+        lines = []
+        for from_edge in ("rise", "fall"):
+            values = []
+            for to_edge in ("rise", "fall"):
+                value = None
+                for edge_from, edge_to, low, high in arcs:
+                    if (edge_from, edge_to) == (from_edge, to_edge):
+                        value = merge(value, (low / timescale_ps, high / timescale_ps))
+                values.append(value)
+            if any(values):
+                lines.append(f"    (IOPATH ({edge_names[from_edge]} {start}) {end} {text(scaled(values, early, late))})\n")
+        return lines
     celltype = None
     instance = None
     check_depth = 0
@@ -130,6 +184,9 @@ def main():
                 check_depth = stripped.count("(") - stripped.count(")")
                 counts["dropped checks"] += 1
                 continue
+            match = re.match(r"\(TIMESCALE\s+(1|10|100)\s*(ps|ns|us)\)", stripped)
+            if match:
+                timescale_ps = int(match.group(1)) * {"ps": 1.0, "ns": 1e3, "us": 1e6}[match.group(2)]
             match = re.match(r'\(CELLTYPE "([^"]+)"\)', stripped)
             if match:
                 celltype = match.group(1)
@@ -182,6 +239,14 @@ def main():
             elif stripped == ")" and paths is not None:
                 early, late = cell_factors(celltype, instance)
                 for (start, end), triples in paths.items():
+                    pair = (instance, start.replace("\\", ""), end.replace("\\", ""))
+                    if pair in edge_arcs:
+                        if timescale_ps is None:
+                            fail(f"{args.sdf} has no TIMESCALE before its first IOPATH")
+                        target.writelines(edge_iopaths(*pair, triples, early, late))
+                        edge_pairs_written.add(pair)
+                        counts["edge-specific pin pairs"] += 1
+                        continue
                     target.write(f"    (IOPATH {start} {end} {text(scaled(triples, early, late))})\n")
                 if paths and instance in clock_cells:
                     clock_seen.add(instance)
@@ -195,6 +260,9 @@ def main():
         fail(f"{args.sdf} ends inside a block")
     if not counts["IOPATH"] or not counts["INTERCONNECT"]:
         fail(f"{args.sdf} has no IOPATH or no INTERCONNECT delay")
+    unused = set(edge_arcs) - edge_pairs_written
+    if unused:
+        fail(f"{len(unused)} pin pairs in {args.edge_arcs} have no IOPATH in the SDF, for example {sorted(unused)[:3]}")
     missing = clock_cells - clock_seen
     if missing:
         fail(f"{len(missing)} clock cells have no delay in the SDF, for example {sorted(missing)[:3]}")

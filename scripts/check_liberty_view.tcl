@@ -6,8 +6,8 @@
 
 # TOLERANCE
 # The view may differ from the block by these parts, each at its worst at SS:
-# - the SDF that carries the derates into the view (write_liberty_view.tcl) may be up to 2.0 ps
-#   more pessimistic and 0.5 ps less;
+# - the SDF that carries the derates into the view (write_liberty_view.tcl) may be up to 0.5 ps
+#   more pessimistic or less, the bounds of that script;
 # - the model's output tables add the chip's load at the library's underated slope: 0.113 of the
 #   14 ps that 5 fF adds to the BUFx2 output buffers, 1.6 ps early (0.05 of 7 ps at FF);
 # - the model puts that load at its driver, before the resistance of the port's wire: up to

@@ -219,25 +219,109 @@ foreach edge [sta::disabled_edges_sorted] {
 }
 close $handle
 
+# ARCS FROM BOTH INPUT EDGES
+# An SDF IOPATH holds one delay for each output transition, and read_sdf puts it on the arcs from
+# both input transitions unless the IOPATH names an input edge. The kit's XOR2 and XNOR2 cells
+# reach each output transition from both input transitions, through two conditional unate arcs
+# per pin pair (when B and when !B), at FF some of them also through an unconditional non-unate
+# one. write_sdf writes each arc with its own COND, but
+# bake_derates.py merges a pair's COND IOPATHs into one, which took for each output transition the
+# larger late and the smaller early delay of the two input transitions; a non-unate arc without
+# COND would keep one input transition's delay. These pairs' arcs are listed here with the timer's
+# delays, and bake_derates.py writes one IOPATH for each input edge, (IOPATH (posedge A) Y ...) and
+# (IOPATH (negedge A) Y ...), which read_sdf puts on the arcs from that edge only (OpenSTA's
+# SdfReader::iopath matches the IOPATH's edge against each arc's from-transition). A cell's arcs
+# are the same on all its instances, so one instance of each cell finds its pin pairs.
+set iopath_roles {combinational "tristate enable" "tristate disable"}
+proc iopath_edges {inst} {
+    set edges {}
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+        foreach vertex [$pin vertices] {
+            set iter [$vertex out_edge_iterator]
+            while {[$iter has_next]} {
+                set edge [$iter next]
+                if {[$edge role] in $::iopath_roles} {
+                    lappend edges $edge
+                }
+            }
+            $iter finish
+        }
+    }
+    return $edges
+}
+proc edge_pins {edge} {
+    return [list [get_name [[[$edge from] pin] port]] [get_name [[[$edge to] pin] port]]]
+}
+proc both_edge_pairs {inst} {
+    set reached [dict create]
+    foreach edge [iopath_edges $inst] {
+        foreach arc [$edge timing_arcs] {
+            dict set reached [edge_pins $edge] [$arc to_edge_name] [$arc from_edge_name] 1
+        }
+    }
+    set pairs {}
+    dict for {pair outputs} $reached {
+        dict for {output inputs} $outputs {
+            if {[dict size $inputs] == 2} {
+                lappend pairs $pair
+                break
+            }
+        }
+    }
+    return $pairs
+}
+set cell_pairs [dict create]
+set listed 0
+set handle [open $work/edge_arcs.txt w]
+foreach inst [get_cells *] {
+    set cell [get_property $inst ref_name]
+    if {![dict exists $cell_pairs $cell]} {
+        dict set cell_pairs $cell [both_edge_pairs $inst]
+    }
+    set pairs [dict get $cell_pairs $cell]
+    if {![llength $pairs]} continue
+    foreach edge [iopath_edges $inst] {
+        set pins [edge_pins $edge]
+        if {$pins ni $pairs} continue
+        foreach arc [$edge timing_arcs] {
+            # One corner: the min and the max delay calculation, in seconds.
+            set delays [$edge arc_delays $arc]
+            if {[llength $delays] != 2} {
+                error "write_liberty_view: [get_full_name $inst] [join $pins { -> }] has [llength $delays] arc delays, not a min and a max"
+            }
+            lassign $delays early late
+            puts $handle [join [list [get_full_name $inst] {*}$pins [$edge cond] [$arc from_edge_name] [$arc to_edge_name] \
+                [format %.6f [expr {$early * 1e12}]] [format %.6f [expr {$late * 1e12}]]] \t]
+            incr listed
+        }
+    }
+}
+close $handle
+set both_edge_cells [dict keys [dict filter $cell_pairs script {cell pairs} {llength $pairs}]]
+puts "write_liberty_view: $listed arcs of pin pairs that reach one output transition from both input transitions, in cells [join $both_edge_cells {, }]"
+
 # DERATES INTO THE DELAYS
 write_sdf -digits 4 -no_timestamp -no_version $work/raw.sdf
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 puts [exec $python scripts/bake_derates.py --sdf $work/raw.sdf --factors $work/derates.json \
-    --clock-cells $work/clock_cells.txt --disabled $work/disabled_arcs.txt --out $work/baked.sdf]
+    --clock-cells $work/clock_cells.txt --disabled $work/disabled_arcs.txt --edge-arcs $work/edge_arcs.txt \
+    --out $work/baked.sdf]
 unset_timing_derate
 read_sdf $work/baked.sdf
 
-# The baked delays must time the block as the derates did, within the bounds below. An IOPATH
-# holds one delay for each output transition, so write_sdf keeps only one input transition's
-# delay of a non-unate arc (XOR, XNOR), and the merged arcs of a pin pair take their extremes.
-# On rel2_eco2 a path through such an arc came out up to 1.4 ps more pessimistic and 0.3 ps
-# less; every other figure moved by less than 0.01 ps. The bounds judge the figures that the view
-# carries, at the data ports. The worst internal slacks, and the slacks at the clock ports, which
-# are the same internal paths, are reported only: on rel8_fix the worst setup path took the other
-# output edge of an XNOR arc and read 26.4 ps more pessimistic. At the ports the largest move there
-# was clu_ready's setup slack, 5.4 ps more pessimistic (577.4 ps slack), through the read pointer's
-# Gray code XORs, so pessimism is bounded at 6 ps; make check-views judges the view itself.
-set pessimism_bound_ps 6.0
+# The baked delays must time the block as the derates did, within the bounds below. The bounds
+# judge the figures that the view carries, at the data ports. The worst internal slacks, and the
+# slacks at the clock ports, which are the same internal paths, are reported only.
+# Before the XOR and XNOR pairs had edge-specific IOPATHs, rel8_fix read clu_ready's setup slack
+# 5.39 ps more pessimistic at SS: the read pointer's XNOR _110113_ got 57.33 ps from B falling to Y
+# falling, the late delay from B rising, where the timer has 43.41 ps; the worst path then ended
+# falling at read_gray[3] instead of rising, 11.70 ps later, with a 6.31 ps shorter setup time.
+# At FF clu_valid's early rise came 1.63 ps earlier: XOR2x2 _084281_ got from B falling to Y rising
+# the early delay from B rising, 16.57 ps where the timer has 24.31 ps. The worst internal setup
+# slack read 26.4 ps more pessimistic at SS through an XNOR arc. With them, rel8_fix moved no
+# figure by more than 0.0007 ps more pessimistic or 0.0010 ps less, at SS and at FF, internal
+# slacks included, so both bounds are 0.5 ps.
+set pessimism_bound_ps 0.5
 set optimism_bound_ps 0.5
 set internal [list setup hold]
 foreach port [get_ports *] {
