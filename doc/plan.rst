@@ -357,7 +357,11 @@ the pin on the net that feeds one of the three nearest leaf drivers), the one wh
 the mean arrival of its tree's ungated flops; the nearest leaf alone clocked a bank 84 ps after the earliest flop. Each clock gate is then moved to the depth of the ungated tree at
 which its own subtree ends at the mean arrival of the ungated flops. Those arrivals are estimated with the routed
 trunks' own wire figures (15.5 ohm/um and 0.105 fF/um on rel5's SPEF), because M5's layer values put the weak ICGx1
-gates up to 38 ps late (runs/gate_balance.rst). Every fakeram input needs 50 ps of hold at every corner, but most
+gates up to 38 ps late (runs/gate_balance.rst). Last, each leaf whose registers' mean arrival lies more than 20 ps
+from its branch's mean (the ungated tree of a mux, or one gate's subtree) has the buffer chain that feeds it alone hung
+on another net of the same branch, the best of three tried on the same estimates: the tree builder can hang a few
+distant registers on a tap by the rest of their branch, and on rel8 such a leaf of u_moment's subtree, behind two wire
+repair buffers, set core_clk's skew (runs/release9.rst). Every fakeram input needs 50 ps of hold at every corner, but most
 hold buffers stand on scan links between flops of different clock leaves, since the chains are stitched in
 placement order before the tree exists (runs/scan_chain_order.rst).
 
@@ -370,6 +374,8 @@ are then destroyed and the router lays them out again from the kept global-route
 the router stopped twice on a pin of an untouched cell whose kept wire met the pin away from its new access points. The
 same session can first balance the clock gates on the sign-off parasitics (ECO_BALANCE_GATES): on route3 the
 u_neighbor_gate subtree arrived 55 ps before the ungated core_clk flops, although the placement estimate had them level.
+Each gate may take up to three BUFx2 stages of about 33 ps on its clock input, chosen for the narrowest spread of the
+domain's register arrivals, the figure that the skew target bounds, rather than for the branches' mean arrivals.
 The session reads the SPEF before the mode's SDC, because the input delays count from a reference register that
 the SDC picks at the mean clock arrival when it is read. Nets that the session creates or splits get placement
 estimates, since the SPEF gives a new net no wires and a split net the old whole net's, except clock nets, which keep
@@ -472,16 +478,20 @@ Technology set-up  tech/make_platform.tcl, tech/asap7_tightening.tcl and the run
 
 Each Liberty view is written in an openroad session of its own with one corner loaded, since with several corners the
 fast view takes the slow clock-to-output. write_timing_model leaves out the SDC's derates, so the script scales an SDF
-of the derated delays, reads it back and then writes the model. The view's SDC has no driving cell and no output load,
+of the derated delays, reads it back and then writes the model. An SDF IOPATH holds one delay per output edge, so the
+XOR and XNOR pin pairs, whose delay differs by input edge, get one IOPATH per input edge with the timer's own delays.
+The view's SDC has no driving cell and no output load,
 because the model would count them into every arc and the chip's own drivers and loads come on top. Each input gets
 instead the transition that its BUFx2 driver gave in the signed-off timing. The fast view's clock-to-output tables take
 the early clock arrival.
 
-make check-views times each view in a one-instance wrapper with the sign-off drivers and loads and compares setup and
-hold slack at every stream port and the output arrivals with the block's own timing at that corner. The tolerance is
-5 ps, made up as follows at SS, the worst corner:
+make check-views times each view in a one-instance wrapper with the sign-off drivers and loads, and with func.sdc's
+reset constraints (the reset bound, and no hold check from the resets, as in the block), and compares setup and hold
+slack at every stream port and the output arrivals with the block's own timing at that corner; at SS also each stream
+output's setup slack from dsp_clk, which at det_ready, clu_valid and clu_type is the slack of the reset bound from
+dsp_rst_n. The tolerance is 5 ps, made up as follows at SS, the worst corner:
 
-- Baking the derates into the SDF: at most 0.5 ps optimistic (2.0 ps pessimistic), bounded by the writer's own check.
+- Baking the derates into the SDF: at most 0.5 ps either way, bounded by the writer's own check.
 - The 5 fF output load at the library's underated slope: about 1.6 ps early on the BUFx2 output buffers.
 - The load placed at its driver, ahead of the port wire's resistance: up to about 1.5 ps.
 - The wrapper's input driver sees the port wire as one capacitance: 1.3 ps on rel2_eco2 and 4.0 ps on rel3, measured
