@@ -134,7 +134,11 @@ core_rst_n and dsp_rst_n are active low and asynchronous. Each asserts at once i
 through a two-flop synchronizer (pcc_reset_sync), and it reaches the other domain only through synchronizers. The SDC
 bounds each reset pin's paths to 1,250 ps and drops their hold and removal checks. det_ready, clu_valid and clu_type
 have a combinational path from dsp_rst_n, through the asynchronous clear of the stream side's reset synchronizer, so
-the chip must time dsp_rst_n to those outputs. core_rst_n reaches the ports only through a synchronizer. Either reset
+the chip must time dsp_rst_n to those outputs. Both Liberty views carry the arc. The chip bounds it as the block
+does (a delay bound from the reset pin) and sets no hold check from dsp_rst_n, since its assertion is asynchronous;
+with a hold check, the fast view's dsp_rst_n arc would read as the earliest change of clu_valid and clu_type, about
+20 ps before their dsp_clk arcs (FF view of rel8_fix). make check-views times the views with these constraints.
+core_rst_n reaches the ports only through a synchronizer. Either reset
 may be asserted alone at any time.
 
 ====================== =================================================================================
