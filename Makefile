@@ -312,11 +312,15 @@ test-hold-gap:
 # (scripts/clock_eco_pass.sh keeps their hashes in a stamp beside its database) does not run
 # again, so a run restarts at the first pass that changed. The final report and GDS follow, as
 # after the timing ECO.
+# The router's memory grows with its threads: on rel9 the second trunk pass at 12 threads passed
+# 47 GB of the machine's 48 and was killed, where the first had peaked at 43.4 GB. The passes
+# therefore run at CLOCK_ECO_THREADS, not NUM_CORES.
+CLOCK_ECO_THREADS ?= 8
 CLOCK_ECO_REPORTS = $(BUILD_DIR)/reports/asap7/sundog_pcc/$(ECO_VARIANT)
 CLOCK_ECO_LOGS    = $(BUILD_DIR)/logs/asap7/sundog_pcc/$(ECO_VARIANT)
 CLOCK_ECO_PASS    = CLOCK_REPORT=$(CLOCK_ECO_REPORTS)/clock_$(1).rpt CLOCK_PASS=$(2) \
 	CLOCK_IN=$(3) CLOCK_OUT=$(ECO_RESULTS)/6_1_clock_$(1).odb \
-	sh scripts/clock_eco_pass.sh $(ECO_RESULTS) $(CLOCK_ECO_LOGS)/clock_$(1).log $(NUM_CORES)
+	sh scripts/clock_eco_pass.sh $(ECO_RESULTS) $(CLOCK_ECO_LOGS)/clock_$(1).log $(CLOCK_ECO_THREADS)
 CLOCK_ECO_RPT     = $(foreach pass,$(1),$(CLOCK_ECO_REPORTS)/clock_$(pass).rpt)
 
 clock-eco: platform

@@ -52,6 +52,9 @@ rel8_eco    8896d75  timing (33)   -        -        +7 (33)  -          -     -
 rel8_eco2   6c1db92  ECO (34)      -        -        -        -          -     20,439       release8.rst
 rel8_clk    6c1db92  clock ECO(35) -        -        -        -          -     20,439       release8.rst
 rel8_fix    6c1db92  swap ECO (35) +52 (35) 0        +8 (35)  -          0     20,439       release8.rst
+rel9        588f326  GDS (36)      +43 (36) 0        -1 (36)  0          0     20,281       release9.rst
+rel9_eco    588f326  timing (37)   +45 (37) 0        +5 (37)  -          0     20,394       release9.rst
+rel9_eco2   588f326  ECO (38)      -        -        -        -          -     -            release9.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -184,6 +187,15 @@ sign-off run of it alone. Area is rel8_fix's, whose cells are the same but for o
 (35) release-final's clock-layer ECO and swap ECO at 6c1db92, the views at a60f97a, and the recorded sign-off run at
 918d074: signoff-rel8_fix, SIGNOFF PASS with 29 passed. make check-layout: clock_layers passes, clock_skew fails
 (core_clk 102.2 ps at SS), utilization 34.5% (listed); make check-views fails on both Liberty views (listed).
+
+(36) make release at 588f326 (leaf balance in the tree step), with rel8's synthesis, floorplan and placement kept by
+their stamps. signoff-rel9 failed hold (as the ECO expects), the dsp_clk leaf's TT clock slew (98.9 ps, as rel8) and
+two slews at u_neighbor_gate's ICG.
+
+(37) The first ECO round (gate balance on the arrival window: one stage). signoff-rel9_eco failed on electrical only
+(8 pins at SS, worst 156.2 ps); slack, clocks and drc passed.
+
+(38) The second round (slew with a 3% margin, hold); no sign-off run of it alone.
 
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
 run signoff-rel8_fix, the last run with --record.

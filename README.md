@@ -71,8 +71,8 @@ the flow through placement, the floorplan check, the scan shift simulation, the 
 their bad inputs, and `signoff run --early` on the placed database.
 
 To rebuild every result from the committed files in an empty build folder (on 12 threads about 2 h 15 min to
-release_eco2, then the clock-layer ECO, six passes of up to about 25 minutes, and the sign-off runs; 4 h 20 min for
-rel7):
+release_eco2, then the clock-layer ECO, six passes of up to about 25 minutes at CLOCK_ECO_THREADS=8, since the router
+passed the machine's 48 GB at 12 threads on rel9, and the sign-off runs; 4 h 20 min for rel7):
 
     make release NUM_CORES=12
 
@@ -119,13 +119,13 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
 
 ## Open items
 - The project's own scripts pass on rel8_fix but for three checks. make check-layout's clock_skew fails at SS: core_clk
-  spreads 102.2 ps (575.1 ps at u_clu_fifo.g_row[5].row_data[63] to 677.2 ps at u_moment.fetch_bank[0]) against the
-  80 ps target (release 1.3: 69.2 ps); the cause is not yet isolated (the first ECO round added 8 gate balance stages
-  of 26 ps each, release 1.3's 2). make check-views fails on both Liberty views: at SS clu_ready's setup slack reads
-  5.85 ps more pessimistic in the view than in the block (tolerance 5 ps; baking the derates moves it 5.4 ps, through
-  the read pointer's XOR arcs), and at FF the early fall arrival of clu_valid and clu_type reads up to 19.77 ps earlier
-  in the view (3 failures, cause not isolated; both ports now have a dsp_rst_n arc). Sign-off passed all groups,
-  rebuilt among them, so the views are the ones built from rel8_fix, but they are not within the project's 5 ps.
+  spreads 102.2 ps against the 80 ps target (release 1.3: 69.2 ps), and make check-views fails on both Liberty views
+  (5.85 ps at SS, 19.77 ps at FF, tolerance 5 ps). The causes are found and mended in the scripts (runs/release9.rst):
+  the tree step hung ten u_moment registers 160 um from their tap (+62 ps), and the ECO's gate balance by means moved
+  them later still (588f326: leaf balance in the tree step, gate balance on the arrival window); the view check's
+  wrapper left dsp_rst_n unconstrained, and the derate baking merged the XOR arcs' two input edges (40cee8a, 75e4f01).
+  The release built with them, rel9, is in runs/release9.rst; until it is signed off, release 1.4 (rel8_fix) with
+  its committed views stands.
 - Utilization stays at 34.5% in the frozen outline (doc/plan.rst, RTL freeze).
 - Hold repair costs 9,462 buffers on rel8_fix: 7,303 in the flow and 2,159 in the two ECO rounds (scripts/scan_link_leaves.tcl).
   6,406 of them stand on scan links whose two flops hang on different clock leaves, because the chains are stitched
