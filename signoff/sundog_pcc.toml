@@ -126,7 +126,7 @@ from = ["u_det_fifo.g_row[*].row_data", "u_clu_fifo.g_row[*].row_data"]
 reason = "FIFO words, read only from rows that the synchronised write pointer has passed"
 
 # HAND-OFF VIEWS
-# Committed from make views on rel8_fix (release-final at 6c1db92, views at a60f97a, runs/release8.rst); make release writes them
+# Committed from make views on rel9_fix (views at cd72a64, runs/release9.rst); make release writes them
 # before its recorded run.
 [[rebuilt]]
 committed = "views/sundog_pcc.lef"
