@@ -5,13 +5,13 @@ Sundog-PCC is placed in the chip as one hard macro. It is a flat ASAP7 block wit
 trees and scan chains, and a supply mesh up to M9. The chip connects the two dsp_clk streams, three clock pins, two
 resets, the test controls and the M9 supply straps, and it places the block as it was built.
 
-The block handed off is release 1.4, run rel8_fix, whose recorded sign-off run signoff-rel8_fix ended in SIGNOFF PASS
-(runs/release8.rst): setup +52.3 ps, hold +8.2 ps at FF, +10.5 ps at SS and +21.6 ps at TT, IR drop 1.39% on the
-worse rail, 48.96 mW, cell area 10,732 um2. Its pins, outline and supply straps are those of releases 1.0 to 1.3.
-Its core_clk skew at SS is 102.2 ps, above the 80 ps target, and its Liberty views differ from the block's own port
-timing by up to 5.85 ps (SS) and 19.77 ps (FF) against the project's 5 ps (both open, runs/release8.rst). Unless
+The block handed off is release 1.5, run rel9_fix, whose recorded sign-off run signoff-rel9_fix ended in SIGNOFF PASS
+(runs/release9.rst): setup +46.8 ps, hold +8.1 ps at FF, +17.6 ps at SS and +20.2 ps at TT, IR drop 1.39% on the
+worse rail, 48.95 mW, cell area 10,703 um2. Its pins, outline, supply straps and LEF are those of releases 1.0 to 1.4.
+Its clock skew at SS is 70.3 ps (core_clk) and 29.4 ps (dsp_clk), and its Liberty views are within 3.49 ps (SS) and
+2.18 ps (FF) of the block's own port timing (make check-layout and make check-views on rel9_fix). Unless
 another run is named, the other figures here come from release 1.0 (run rel3_eco2, runs/release3.rst) and have not
-been measured again on release 1.4. The block has 66,493 cells
+been measured again on release 1.5. The block has 66,493 cells
 after synthesis and 87,266 logic cells after the timing ECOs of release 1.0 (make check-layout on rel3_eco2).
 
 Outline and placement
@@ -137,7 +137,7 @@ have a combinational path from dsp_rst_n, through the asynchronous clear of the 
 the chip must time dsp_rst_n to those outputs. Both Liberty views carry the arc. The chip bounds it as the block
 does (a delay bound from the reset pin) and sets no hold check from dsp_rst_n, since its assertion is asynchronous;
 with a hold check, the fast view's dsp_rst_n arc would read as the earliest change of clu_valid and clu_type, about
-20 ps before their dsp_clk arcs (FF view of rel8_fix). make check-views times the views with these constraints.
+20 ps before their dsp_clk arcs (FF view of release 1.4, rel8_fix). make check-views times the views with these constraints.
 core_rst_n reaches the ports only through a synchronizer. Either reset
 may be asserted alone at any time.
 
@@ -224,7 +224,7 @@ Views
 -----
 
 ``make views FLOW_VARIANT=release_fix`` writes the views of the signed-off database into build/views/release_fix/,
-and ``make check-views`` checks them. The LEF and both Liberty views of release 1.4 (rel8_fix) are committed under
+and ``make check-views`` checks them. The LEF and both Liberty views of release 1.5 (rel9_fix) are committed under
 views/.
 doc/plan.rst (Hand-off views) gives how they are written and the 5 ps tolerance of the Liberty check.
 

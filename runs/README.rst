@@ -54,7 +54,9 @@ rel8_clk    6c1db92  clock ECO(35) -        -        -        -          -     2
 rel8_fix    6c1db92  swap ECO (35) +52 (35) 0        +8 (35)  -          0     20,439       release8.rst
 rel9        588f326  GDS (36)      +43 (36) 0        -1 (36)  0          0     20,281       release9.rst
 rel9_eco    588f326  timing (37)   +45 (37) 0        +5 (37)  -          0     20,394       release9.rst
-rel9_eco2   588f326  ECO (38)      -        -        -        -          -     -            release9.rst
+rel9_eco2   588f326  ECO (38)      -        -        -        -          -     20,410       release9.rst
+rel9_clk    588f326  clock ECO(39) -        -        -        -          -     20,410       release9.rst
+rel9_fix    588f326  swap ECO (39) +47 (39) 0        +8 (39)  -          0     20,410       release9.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -195,7 +197,14 @@ two slews at u_neighbor_gate's ICG.
 (37) The first ECO round (gate balance on the arrival window: one stage). signoff-rel9_eco failed on electrical only
 (8 pins at SS, worst 156.2 ps); slack, clocks and drc passed.
 
-(38) The second round (slew with a 3% margin, hold); no sign-off run of it alone.
+(38) The second round (slew with a 3% margin, hold); no sign-off run of it alone. Area is rel9_fix's, whose cells are
+the same but for one clock gate's flavour.
+
+(39) The clock-layer ECO of make release at 588f326 (first two passes at 12 threads; make release stopped when the
+second trunk pass was killed at 47 GB), its remaining passes, the swap ECO and the parasitics by a script of
+release-final's commands at 8 threads, the views at cd72a64 and the recorded sign-off run at 026422d:
+signoff-rel9_fix, SIGNOFF PASS with 29 passed. make check-layout: clock_skew passes (core_clk 70.3 ps at SS),
+clock_layers passes, utilization 34.5% (listed); make check-views passes on both Liberty views.
 
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
-run signoff-rel8_fix, the last run with --record.
+run signoff-rel9_fix, the last run with --record.

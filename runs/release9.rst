@@ -101,4 +101,77 @@ CLOCK_ECO_THREADS=8. The remaining passes (second and third trunk, clean, repair
 script that runs release-final's commands as make prints them, the first two passes kept by their stamps (12 threads)
 and the rest at 8 threads, followed by the swap ECO and sign-off's parasitics group.
 
-RELEASE_FINAL
+At 8 threads the second trunk pass took 1,986 s and still stood at 46 to 47 GB of router memory (48.3 GB in use on
+the machine at its peak), so the thread count barely changes the peak; it left no clock net off its layers. The
+third trunk pass had nothing to route (1 s). The clean pass (1,716 s, 40.7 GB) found no signal net in a marker with
+a routed clock net; the repair pass (1,722 s, 41.2 GB) routed three signal nets again (net12578, net13782,
+_004479_), after which no clock net was off its layers. The swap ECO gave u_neighbor_gate.u_icg its SLVT flavour, and
+sign-off's parasitics group ran on rel9_fix by 15:50. A make release with CLOCK_ECO_THREADS=8 runs every pass at 8
+threads; rel9_clk's first two passes ran at 12, so such a run would route them again and need not repeat rel9_clk to
+the wire.
+
+Hand-off views
+--------------
+
+The rel9 worktree was then moved to cd72a64 (the view scripts of 40cee8a and 75e4f01, the Makefile above), and
+``make views FLOW_VARIANT=release_fix`` wrote the views of rel9_fix (15:50 to 15:56). The baked delays timed the
+block's port figures within 0.0012 ps of the derated ones at both corners. make check-views: LEF VIEW PASS; LIBERTY
+VIEW SS PASS, largest difference -3.49 ps (clu_data[79] late rise), and at det_ready, clu_valid and clu_type the
+reset bound's slack from dsp_rst_n within +1.23 to +1.38 ps of the block's; LIBERTY VIEW FF PASS, largest difference
+-2.18 ps (clu_data[0] early fall). The block side read the reset bound's slack at SS as +172.13 ps (det_ready),
++139.62 ps (clu_valid), +135.55 ps (clu_type[0]) and +113.03 ps (clu_type[1]). The LEF came out as release 1.4's; the
+Liberty views were committed at 026422d.
+
+Sign-off (signoff-rel9_fix)
+---------------------------
+
+``make -k -o finish signoff check-views FLOW_VARIANT=release_fix NUM_CORES=12 SIGNOFF_FLAGS=--record`` at 026422d in
+the rel9 worktree (15:57 to about 16:27); runs/signoff.csv is from it::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS sundog_pcc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup +46.8 ps; hold +8.1 ps (FF), +17.6 ps (shift SS), +32.0 ps (func SS), +20.2 ps (TT); worst clock-pin slew at TT
+44.5 ps; IR drop 1.39% (9.7 mV); cell area 10,703 um2; 48.95 mW.
+
+Own scripts in the same make call: scan-sim-final ``PASS: 11013 flops in 8 chains shifted 1524 cycles``; fourstate
+PASS; check-layout::
+
+    ok: clock_layers: 245 trunk and 1116 leaf nets: trunks on M5 and above, leaves on M4 and below
+    ok: clock_skew: core_clk slow skew 70.3 ps over 10454 register clock pins, 560.8 ps at u_moment.mom0_wdata[42]$_DFFE_PP_/CLK to 631.1 ps at u_moment2.u_macro/clk
+    ok: clock_skew: dsp_clk slow skew 29.4 ps over 573 register clock pins
+    ok: clock_skew: core_clk fast skew 44.6 ps over 10454 register clock pins
+    ok: clock_skew: dsp_clk fast skew 8.3 ps over 573 register clock pins
+    ok: slvt_share: SLVT is 5.3% of 79403 logic cells
+    FAIL: utilization: utilization 34.5% (cells 10703 um2, macros 9707 um2, core 59161 um2), below the 53.0% starting figure
+
+check-views: LEF VIEW PASS, LIBERTY VIEW SS PASS, LIBERTY VIEW FF PASS (figures as above). The utilization failure is
+listed in signoff/pending, as for every earlier release.
+
+=============================== =============== ===============
+Figure                          rel8 (1.4)      rel9 (1.5)
+=============================== =============== ===============
+Gate balance stages in the ECO  8               1
+Setup, func SS                  +52.3 ps        +46.8 ps
+Worst hold at sign-off          +8.2 ps (FF)    +8.1 ps (FF)
+core_clk skew at SS / FF        102.2 / 66.4 ps 70.3 / 44.6 ps
+Liberty view check, SS / FF     5.85 / 19.77 ps 3.49 / 2.18 ps
+=============================== =============== ===============
+
+rel9's ECO rounds reported 80 and 41 hold buffers by the resizer's RSZ-0032 message in eco.log (the first round found
+1,625 endpoints under the 13 ps margin, and 1,547 cells were new, resized or moved in all). rel8's figures in
+runs/release8.rst were counted otherwise, and rel9's hold buffers were not counted in the database with
+scripts/scan_link_leaves.tcl, so the two are not compared here.
+
+What was not done
+-----------------
+
+The release is not one make call at one commit: make release at 588f326 with rel8's first three stages kept by their
+stamps, stopped in the clock-layer ECO; the rest of release-final's steps by a script at 588f326, with the passes
+after the first two at 8 threads; the views at cd72a64; the recorded run at 026422d. No stage or ECO input differs
+between those commits but the Makefile's CLOCK_ECO_THREADS and the view scripts. CI: bash .ci/run in a fresh clone of
+eae821f (NUM_CORES=3, beside the timing ECO) ended with exit 0 in 1,444 s.

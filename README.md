@@ -7,57 +7,58 @@ frame summary on a second stream. It is one flat block on ASAP7 with ten fakeram
 with both streams on a 600 MHz asynchronous dsp_clk, and it is handed to chip integration as a hard macro
 (doc/integration.rst).
 
-![Clock nets of release 1.4 (run rel8_fix): trunks on M5-M7, leaves on M2-M4, macros outlined](runs/rel8_fix.png)
+![Clock nets of release 1.5 (run rel9_fix): trunks on M5-M7, leaves on M2-M4, macros outlined](runs/rel9_fix.png)
 
 The cell table stands unrotated at the west edge with its pins facing east, the sort list and the four detection banks
 along the north edge, the union table and moment macros at the north-east corner, and the stream pins along the south
 edge. The die is 346.14 x 174.15 um, fixed at RTL freeze.
 
 ## Status
-Release 1.4 is the database rel8_fix (runs/release8.rst). It carries the stream-port fix of ddebf2d: det_ready and
-clu_valid close as dsp_rst_n falls, and sign-off times the new path from dsp_rst_n through the synchronizer's clear
-pin to both ports (func.sdc follows preset and clear arcs). The build folder started empty in a fresh worktree.
-`make release NUM_CORES=12` at ddebf2d built the flow (02:51 to about 03:46); its sign-off run failed the TT clock
-slew on one dsp_clk leaf (98.9 ps against 60), whose buffer stood 42 um from most of its flops. The first timing ECO
-round now moves that buffer to its flops (RELEASE_LEAF_MOVES, f5dc2e1 and 8896d75), and the second round repairs
-slew with a 3% margin as well as hold (728fb27, 6c1db92). make release at f5dc2e1 kept the flow stages by their
-stamps and stopped in the first ECO round; the remaining steps of release-eco ran by hand as make release runs them
-(first round at 8896d75, second at 6c1db92), and release-final ran at 6c1db92 (the clock-layer ECO, the swap ECO of
-u_neighbor_gate's clock gate, sign-off's parasitics). The view writer's check was narrowed to the port figures
-(a60f97a), the views were committed (918d074), and the recorded run at 918d074, **signoff-rel8_fix, ended in SIGNOFF
-PASS** (29 passed; not applicable: frozen, antenna, levels, faults, record), in both modes at every corner.
-runs/signoff.csv holds its figures. Release 1.4 is therefore not the product of one make call at one commit; make
-release at 918d074 runs the same steps in one call, and has not been run so.
+Release 1.5 is the database rel9_fix (runs/release9.rst). It mends the two own checks that release 1.4 (rel8_fix,
+runs/release8.rst) failed, with the same RTL, constraints, floorplan and placement. The tree step now balances each
+leaf against its branch (588f326): on rel8 ten u_moment registers hung on a tap 160 um away came 62 ps after their
+branch, and with the first timing ECO's gate balance by mean arrivals set core_clk's skew at 102.2 ps; the gate
+balance now chooses its stages for the domain's arrival window (one stage on rel9, eight on rel8). The Liberty view
+writer bakes the XOR and XNOR arcs' derates per input edge (75e4f01), and the view check times its wrapper with
+func.sdc's reset constraints and compares the reset bound's slack at det_ready, clu_valid and clu_type (40cee8a).
+`make release NUM_CORES=12` at 588f326 kept rel8's synthesis, floorplan and placement by their stamps (same inputs in
+content) and ran from the tree step through both ECO rounds and the first clock-layer pass; the second pass at 12
+threads passed the machine's 48 GB and was killed, so the passes from it on ran at 8 threads by a script of
+release-final's own commands (the Makefile now sets CLOCK_ECO_THREADS=8), followed by the swap ECO and sign-off's
+parasitics. The views were written at cd72a64 and committed at 026422d, and the recorded run at 026422d,
+**signoff-rel9_fix, ended in SIGNOFF PASS** (29 passed; not applicable: frozen, antenna, levels, faults, record), in
+both modes at every corner. In the same make call scan-sim-final, fourstate and check-views passed, and check-layout
+passed but for utilization (listed). runs/signoff.csv holds its figures. Release 1.5 is therefore not the product of
+one make call at one commit.
 
-The swap ECO of release 1.3 (c05bc03) also gave clkbuf_2_1__f_dsp_domain_clk_regs its SLVT flavour, for the reset
-synchronizer's leaf; on release 1.4 that leaf is not over the limit, and RELEASE_SWAPS no longer names it.
-Release 1.3 (tag v1.3, rel7_fix, runs/release7.rst), 1.2 (tag v1.2, rel6_clk), 1.1 (tag v1.1, rel5_clk) and 1.0
-(rel3_eco2) came before the port fix. The trials that led to the clock-layer ECO are in runs/clock_layers.rst, and the
-scan chain order that would remove most of the remaining hold buffers in runs/scan_chain_order.rst.
+Release 1.4 (tag v1.4, rel8_fix), 1.3 (tag v1.3, rel7_fix, runs/release7.rst), 1.2 (tag v1.2, rel6_clk), 1.1 (tag
+v1.1, rel5_clk) and 1.0 (rel3_eco2) came before; 1.3 and earlier came before the stream-port fix. The trials that led
+to the clock-layer ECO are in runs/clock_layers.rst, and the scan chain order that would remove most of the remaining
+hold buffers in runs/scan_chain_order.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Workload frame, clustered scene | at most 40,000 cycles | 26,384 cycles | signoff-rel8_fix (bench) |
-| Worst measured frame (one detection per cell) | at most 40,000 cycles | 27,528 cycles | signoff-rel8_fix (bench) |
-| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff-rel8_fix (bench, gatesim) |
-| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | signoff-rel8_fix |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 80% (29 of 30, 16 of 20) | signoff-rel8_fix |
-| Equivalence, synthesized against final netlist | equivalent | passed, 11,017 registers | signoff-rel8_fix |
-| Setup, func, SS with aged derate and 5% OCV | at least 0 | +52.3 ps | signoff-rel8_fix |
-| Hold, func and shift, every corner | at least 0 | +8.2 ps (FF), +10.5 ps (SS, shift), +21.6 ps (TT) | signoff-rel8_fix |
-| dsp_rst_n to det_ready and clu_valid, SS | within the 1,250 ps reset bound | +172.8 ps and +140.8 ps of slack | timing session on rel8_fix, sign-off SS parasitics (runs/release8.rst) |
-| Transition, data / clock pins | 150 / 60 ps | passed; clock 44.2 ps at TT | signoff-rel8_fix |
-| Static IR drop | at most 2% | 1.39% on the worse rail (9.7 mV) | signoff-rel8_fix |
-| DRC deck, LVS (no class beyond a stock block's) | none | passed | signoff-rel8_fix |
-| Die area | at most 60,281 um2 | 60,280 um2 | signoff-rel8_fix (goals) |
-| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, rel8_fix |
-| Clock skew per domain (register arrival spread) | 80 ps | core_clk 102.2 ps at SS (open), 66.4 ps at FF; dsp_clk 30.3 ps at SS | make check-layout, rel8_fix |
-| Clock trunks on M5-M7, leaves on M2-M4 | no wire off | 0 wires off | make check-layout, rel8_fix |
-| SLVT share of cells | at most 25% | 5.3% | make check-layout, rel8_fix |
-| Utilization | 53% starting figure | 34.5%, open (frozen 2:1 outline) | make check-layout, rel8_fix |
-| Liberty views against the block's port timing | within 5 ps | open: 5.85 ps (SS, clu_ready setup), 19.77 ps (FF, clu_valid early fall) | make check-views, rel8_fix |
-| Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,493 | signoff-rel8_fix (size) |
-| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 1,149 s (NUM_CORES=3, beside the ECO) | bash .ci/run in a fresh clone of 6c1db92, env -i, empty HOME |
+| Workload frame, clustered scene | at most 40,000 cycles | 26,384 cycles | signoff-rel9_fix (bench) |
+| Worst measured frame (one detection per cell) | at most 40,000 cycles | 27,528 cycles | signoff-rel9_fix (bench) |
+| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff-rel9_fix (bench, gatesim) |
+| Line and branch coverage | 90% | 99.8% lines, 99.5% branches | signoff-rel9_fix |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 80% | signoff-rel9_fix |
+| Equivalence, synthesized against final netlist | equivalent | passed, 11,017 registers | signoff-rel9_fix |
+| Setup, func, SS with aged derate and 5% OCV | at least 0 | +46.8 ps | signoff-rel9_fix |
+| Hold, func and shift, every corner | at least 0 | +8.1 ps (FF), +17.6 ps (SS, shift), +20.2 ps (TT) | signoff-rel9_fix |
+| dsp_rst_n to det_ready, clu_valid, clu_type[0] and clu_type[1], SS | within the 1,250 ps reset bound | +172.1, +139.6, +135.6 and +113.0 ps of slack | make check-views on rel9_fix, block side (runs/release9.rst) |
+| Transition, data / clock pins | 150 / 60 ps | passed; clock 44.5 ps at TT | signoff-rel9_fix |
+| Static IR drop | at most 2% | 1.39% on the worse rail (9.7 mV) | signoff-rel9_fix |
+| DRC deck, LVS (no class beyond a stock block's) | none | passed | signoff-rel9_fix |
+| Die area | at most 60,281 um2 | 60,280 um2 | signoff-rel9_fix (goals) |
+| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, rel9_fix |
+| Clock skew per domain (register arrival spread) | 80 ps | core_clk 70.3 ps at SS, 44.6 ps at FF; dsp_clk 29.4 ps at SS, 8.3 ps at FF | make check-layout, rel9_fix |
+| Clock trunks on M5-M7, leaves on M2-M4 | no wire off | 0 wires off | make check-layout, rel9_fix |
+| SLVT share of cells | at most 25% | 5.3% | make check-layout, rel9_fix |
+| Utilization | 53% starting figure | 34.5%, open (frozen 2:1 outline) | make check-layout, rel9_fix |
+| Liberty views against the block's port timing | within 5 ps | 3.49 ps (SS, clu_data[79] late rise), 2.18 ps (FF, clu_data[0] early fall) | make check-views, rel9_fix |
+| Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,493 | signoff-rel9_fix (size) |
+| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 1,444 s (NUM_CORES=3, beside the ECO) | bash .ci/run in a fresh clone of eae821f, env -i, empty HOME |
 
 ## Commands
 
@@ -88,7 +89,7 @@ build/views/release_fix/, and the full sign-off run (recorded in runs/signoff.cs
 the view checks on that database. `make release-final` alone restarts from the clock-layer ECO. When the new views
 differ from the committed ones, the recorded run fails on rebuilt; `make views-commit FLOW_VARIANT=release_fix`, a
 commit, and the last step of release-final again at that commit (`make -k -o finish signoff check-views
-FLOW_VARIANT=release_fix SIGNOFF_FLAGS=--record`) close it, as for rel8_fix.
+FLOW_VARIANT=release_fix SIGNOFF_FLAGS=--record`) close it, as for rel8_fix and rel9_fix.
 
 Other targets: the flow stages `make synth`, `place`, `cts`, `grt`, `route`, `finish` (each restarts from the first
 stage whose inputs changed in content), `make signoff` (sign-off and own scripts on the final database), `make eco`, `make clock-eco`, `make eco-swap`,
@@ -114,18 +115,10 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
 | constraints/, tech/ | SDC by mode with the derate file; the technology set-up script |
 | flow/, scripts/ | the flow configuration and hooks; own checks, view writers, scan simulation |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| views/ | the committed LEF and Liberty views of release 1.4, rel8_fix (generated by `make views`) |
+| views/ | the committed LEF and Liberty views of release 1.5, rel9_fix (generated by `make views`) |
 | runs/ | the runs table and a record of each run that decided something |
 
 ## Open items
-- The project's own scripts pass on rel8_fix but for three checks. make check-layout's clock_skew fails at SS: core_clk
-  spreads 102.2 ps against the 80 ps target (release 1.3: 69.2 ps), and make check-views fails on both Liberty views
-  (5.85 ps at SS, 19.77 ps at FF, tolerance 5 ps). The causes are found and mended in the scripts (runs/release9.rst):
-  the tree step hung ten u_moment registers 160 um from their tap (+62 ps), and the ECO's gate balance by means moved
-  them later still (588f326: leaf balance in the tree step, gate balance on the arrival window); the view check's
-  wrapper left dsp_rst_n unconstrained, and the derate baking merged the XOR arcs' two input edges (40cee8a, 75e4f01).
-  The release built with them, rel9, is in runs/release9.rst; until it is signed off, release 1.4 (rel8_fix) with
-  its committed views stands.
 - Utilization stays at 34.5% in the frozen outline (doc/plan.rst, RTL freeze).
 - Hold repair costs 9,462 buffers on rel8_fix: 7,303 in the flow and 2,159 in the two ECO rounds (scripts/scan_link_leaves.tcl).
   6,406 of them stand on scan links whose two flops hang on different clock leaves, because the chains are stitched
@@ -138,11 +131,16 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
   name in the first ECO round (RELEASE_LEAF_MOVES). Another placement can leave another leaf so, and its name would
   have to be listed.
 - Five mutants survive; doc/plan.rst (Verification, Mutants) gives each with its argument.
-- Release 1.4 came from make release at f5dc2e1 (flow stages of the run at ddebf2d kept by their stamps), the ECO steps
-  by hand at 8896d75 and 6c1db92, and views at a60f97a; one make release from an empty folder at the final commit has
-  not run. On 12 threads the flow took about 55 minutes, each ECO round about 30 minutes, and the six clock-layer
-  passes 1 h 33 min, at up to 44 GB of the machine's 48: nothing that needs memory may run beside them. make finish
+- Release 1.5 came from make release at 588f326 (synthesis, floorplan and placement of rel8 kept by their stamps) up to
+  the first clock-layer pass, the remaining passes, the swap ECO and the parasitics by a script of release-final's
+  commands at 588f326 (8 threads for the passes), the views at cd72a64 and the recorded run at 026422d; one make
+  release from an empty folder at the final commit has not run. On 12 threads the flow from the tree step took about
+  55 minutes, each ECO round about 30 minutes; the clock-layer passes took up to 33 minutes each, and the router held
+  41 to 47 GB of the machine's 48 at 8 or 12 threads: nothing that needs memory may run beside them. make finish
   re-merges the GDS on every call, so two targets that depend on finish must not run at the same time.
+- The tree step's leaf balance moves a leaf only where a candidate net brings it 5 ps nearer its branch's mean; on
+  rel9 two ungated leaves (5 and 2 registers) stayed 20.4 and 24.1 ps after their branch's mean at the tree step
+  (runs/release9.rst).
 - `signoff run --release` was not run on release 1.4.
 - fakeram timing, power and IR figures rest on the typical-only views and are estimates; the layout checks judge the
   macros by their abstracts.
