@@ -167,6 +167,10 @@ rel9's ECO rounds reported 80 and 41 hold buffers by the resizer's RSZ-0032 mess
 runs/release8.rst were counted otherwise, and rel9's hold buffers were not counted in the database with
 scripts/scan_link_leaves.tcl, so the two are not compared here.
 
+``signoff run signoff/sundog_pcc.toml -D variant=release_fix --release -j 3`` at 026422d, with its own --out, beside
+the recorded run and CI (about 16:00 to 17:02): SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels,
+faults).
+
 What was not done
 -----------------
 
@@ -174,4 +178,5 @@ The release is not one make call at one commit: make release at 588f326 with rel
 stamps, stopped in the clock-layer ECO; the rest of release-final's steps by a script at 588f326, with the passes
 after the first two at 8 threads; the views at cd72a64; the recorded run at 026422d. No stage or ECO input differs
 between those commits but the Makefile's CLOCK_ECO_THREADS and the view scripts. CI: bash .ci/run in a fresh clone of
-eae821f (NUM_CORES=3, beside the timing ECO) ended with exit 0 in 1,444 s.
+eae821f (NUM_CORES=3, beside the timing ECO) ended with exit 0 in 1,444 s, and in a fresh clone of 6ee7751 (the records
+of this release; NUM_CORES=6, beside the --release run below) with exit 0 in 1,281 s.

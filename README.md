@@ -58,7 +58,7 @@ hold buffers in runs/scan_chain_order.rst.
 | Utilization | 53% starting figure | 34.5%, open (frozen 2:1 outline) | make check-layout, rel9_fix |
 | Liberty views against the block's port timing | within 5 ps | 3.49 ps (SS, clu_data[79] late rise), 2.18 ps (FF, clu_data[0] early fall) | make check-views, rel9_fix |
 | Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,493 | signoff-rel9_fix (size) |
-| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 1,444 s (NUM_CORES=3, beside the ECO) | bash .ci/run in a fresh clone of eae821f, env -i, empty HOME |
+| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 1,281 s (NUM_CORES=6, beside a sign-off run) | bash .ci/run in a fresh clone of 6ee7751, env -i, empty HOME |
 
 ## Commands
 
@@ -141,6 +141,7 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
 - The tree step's leaf balance moves a leaf only where a candidate net brings it 5 ps nearer its branch's mean; on
   rel9 two ungated leaves (5 and 2 registers) stayed 20.4 and 24.1 ps after their branch's mean at the tree step
   (runs/release9.rst).
-- `signoff run --release` was not run on release 1.4.
+- `signoff run signoff/sundog_pcc.toml -D variant=release_fix --release -j 3` on rel9_fix at 026422d (own --out, beside
+  the recorded run and CI) ended in SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels, faults).
 - fakeram timing, power and IR figures rest on the typical-only views and are estimates; the layout checks judge the
   macros by their abstracts.
