@@ -35,8 +35,10 @@ all: place check-floorplan
 
 # PLATFORM
 # Stages are judged by the content of their inputs, not by file dates, which a new checkout renews.
+# The thread count is one of the settings: the flow's results repeat exactly only at one thread
+# count, so a stage made at another count is made again.
 STAMPS = python3 scripts/stage_stamps.py --flow-home $(FLOW_HOME) --platform $(PLATFORM_DIR) --results $(RESULTS_DIR) \
-	--setting 'DONT_USE_CELLS=$(DONT_USE_CELLS)' --setting 'DISTANCE_UNITS=$(DISTANCE_UNITS)'
+	--setting 'DONT_USE_CELLS=$(DONT_USE_CELLS)' --setting 'DISTANCE_UNITS=$(DISTANCE_UNITS)' --setting 'NUM_CORES=$(NUM_CORES)'
 
 platform:
 	@$(STAMPS) current platform || { tclsh tech/make_platform.tcl $(PLATFORM_DIR) && $(STAMPS) record platform; }
@@ -118,9 +120,19 @@ floorplan-image: place
 	$(PYTHON_EXE) flow/floorplan_image.py $(RESULTS_DIR)/3_place.def $(REPORTS_DIR)/3_place.png $(IMAGE_LEFS)
 
 # SIGN-OFF
-# The full run of the sign-off command and the project's own scripts on the final database.
-# Each part runs even when an earlier one fails (make -k), and the target fails if any did.
+# make signoff, with no FLOW_VARIANT given, judges the hand-off database: it runs the release chain
+# (make release, below) to $(RELEASE_FINAL), with its views, and ends in the full run of the
+# sign-off command and the project's own scripts on that database, not recorded. The flow's own
+# variant (base) is the database before the timing, clock-layer and swap ECOs, which sign-off is
+# expected to fail. With FLOW_VARIANT=NAME given, make signoff judges that variant's final database
+# as it stands. Each part runs even when an earlier one fails (make -k), and the target fails if
+# any did.
+ifeq ($(origin FLOW_VARIANT),file)
+signoff: platform
+	$(MAKE) --no-print-directory release RELEASE_SIGNOFF_FLAGS=
+else
 signoff: signoff-run scan-sim-final fourstate check-layout
+endif
 
 SIGNOFF_FLAGS ?=
 
@@ -375,6 +387,12 @@ RELEASE_VARIANT ?= release
 RELEASE_CLOCK   ?= $(RELEASE_VARIANT)_clk
 RELEASE_FINAL   ?= $(RELEASE_VARIANT)_fix
 RELEASE_HOLD_MARGIN ?= 13
+RELEASE_SIGNOFF_FLAGS ?= --record
+
+# The chain runs at RELEASE_THREADS whatever NUM_CORES says (the clock-layer passes at
+# CLOCK_ECO_THREADS), so that it makes the same database, and so the same views, on every machine.
+RELEASE_THREADS ?= 12
+RELEASE_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(RELEASE_THREADS)
 
 # Leaf buffers that the first timing ECO moves to their flops. signoff-rel8 (the flow's database
 # at ddebf2d) found 16 flops of this leaf at up to 98.9 ps of clock slew at TT (limit 60).
@@ -386,27 +404,27 @@ RELEASE_LEAF_MOVES ?= clkbuf_2_2__f_dsp_domain_clk_regs
 RELEASE_SWAPS ?= u_neighbor_gate.u_icg ICGx1_ASAP7_75t_SL
 
 release: platform
-	$(MAKE) --no-print-directory release-eco
-	$(MAKE) --no-print-directory release-final
+	$(RELEASE_MAKE) release-eco
+	$(RELEASE_MAKE) release-final
 
 release-eco: platform
-	-$(MAKE) --no-print-directory signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)
+	-$(RELEASE_MAKE) signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)
 	test -s build/signoff/$(RELEASE_VARIANT)/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)/parasitics/FF.spef
-	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
+	$(RELEASE_MAKE) eco ECO_SOURCE=$(RELEASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
 		ECO_LEAF_MOVES='$(RELEASE_LEAF_MOVES)'
-	-$(MAKE) --no-print-directory -o finish signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)_eco
+	-$(RELEASE_MAKE) -o finish signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)_eco
 	test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/FF.spef
-	$(MAKE) --no-print-directory hold-gap ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
-	$(MAKE) --no-print-directory eco ECO_SOURCE=$(RELEASE_VARIANT)_eco ECO_VARIANT=$(RELEASE_VARIANT)_eco2 ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
+	$(RELEASE_MAKE) hold-gap ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
+	$(RELEASE_MAKE) eco ECO_SOURCE=$(RELEASE_VARIANT)_eco ECO_VARIANT=$(RELEASE_VARIANT)_eco2 ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
 		ECO_BALANCE_GATES=0 ECO_MODES='func shift' ECO_STEPS='design hold' ECO_SLEW_MARGIN=3
 
 release-final: platform
-	$(MAKE) --no-print-directory clock-eco ECO_SOURCE=$(RELEASE_VARIANT)_eco2 ECO_VARIANT=$(RELEASE_CLOCK)
-	$(MAKE) --no-print-directory eco-swap ECO_SOURCE=$(RELEASE_CLOCK) ECO_VARIANT=$(RELEASE_FINAL) ECO_SWAPS='$(RELEASE_SWAPS)'
-	signoff run signoff/sundog_pcc.toml -D variant=$(RELEASE_FINAL) -j $(NUM_CORES) --only parasitics --out build/signoff/$(RELEASE_FINAL)
+	$(RELEASE_MAKE) clock-eco ECO_SOURCE=$(RELEASE_VARIANT)_eco2 ECO_VARIANT=$(RELEASE_CLOCK)
+	$(RELEASE_MAKE) eco-swap ECO_SOURCE=$(RELEASE_CLOCK) ECO_VARIANT=$(RELEASE_FINAL) ECO_SWAPS='$(RELEASE_SWAPS)'
+	signoff run signoff/sundog_pcc.toml -D variant=$(RELEASE_FINAL) -j $(RELEASE_THREADS) --only parasitics --out build/signoff/$(RELEASE_FINAL)
 	test -s build/signoff/$(RELEASE_FINAL)/parasitics/SS.spef && test -s build/signoff/$(RELEASE_FINAL)/parasitics/FF.spef
-	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RELEASE_FINAL)
-	$(MAKE) --no-print-directory -k -o finish signoff check-views FLOW_VARIANT=$(RELEASE_FINAL) SIGNOFF_FLAGS=--record
+	$(RELEASE_MAKE) views FLOW_VARIANT=$(RELEASE_FINAL)
+	$(RELEASE_MAKE) -k -o finish signoff check-views FLOW_VARIANT=$(RELEASE_FINAL) SIGNOFF_FLAGS='$(RELEASE_SIGNOFF_FLAGS)'
 
 # LAYOUT PICTURE
 # runs/$(LAYOUT_PICTURE).png from the flow's final picture of FLOW_VARIANT's clock nets
@@ -470,7 +488,7 @@ fourstate:
 
 # Constraints and taps on the placed database.
 early: place
-	signoff run signoff/sundog_pcc.toml --early $(RESULTS_DIR)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
+	signoff run signoff/sundog_pcc.toml -D variant=$(FLOW_VARIANT) --early $(RESULTS_DIR)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
 
 # TESTS OF THE PROJECT'S OWN SCRIPTS
 # Each bad input must make its script fail.

@@ -1,9 +1,10 @@
 include = "signoff/sundog_pcc.limits.toml"
 design = "design.json"
 
-# The flow variant whose results are judged (make signoff passes FLOW_VARIANT).
+# The flow variant whose results are judged: by default the hand-off database, the release chain's
+# final variant; make signoff with FLOW_VARIANT given, and make early, pass their own.
 [vars]
-variant = "base"
+variant = "release_fix"
 
 [files]
 synth = "build/flow/results/asap7/sundog_pcc/$variant/1_2_yosys.v"

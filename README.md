@@ -71,13 +71,27 @@ It checks the generated cases, runs the model's unit tests, the sign-off command
 the flow through placement, the floorplan check, the scan shift simulation, the tests of the project's own scripts on
 their bad inputs, and `signoff run --early` on the placed database.
 
-To rebuild every result from the committed files in an empty build folder (on 12 threads about 2 h 15 min to
-release_eco2, then the clock-layer ECO, six passes of up to about 25 minutes at CLOCK_ECO_THREADS=8, since the router
-passed the machine's 48 GB at 12 threads on rel9, and the sign-off runs; 4 h 20 min for rel7):
+The sign-off of the hand-off database, from a clean checkout:
 
-    make release NUM_CORES=12
+    make signoff
 
-It runs `make release-eco`: the flow to GDS in the variant `release`, its sign-off run, the timing ECO into
+With no FLOW_VARIANT given, it runs the release chain below to `release_fix`, with its views, and ends in the full
+sign-off run and the project's own scripts on that database, unrecorded. The flow's own variant (`base`, what `make
+place` and `make finish` build) is the database before the ECOs, and sign-off fails it on the hold, slew and clock
+slew misses that the ECOs repair; `make signoff FLOW_VARIANT=NAME` judges a named variant's database as it stands.
+`signoff run signoff/sundog_pcc.toml` without `-D variant=` also judges `release_fix`.
+
+To rebuild every result from the committed files in an empty build folder and record the sign-off run (on 12 threads
+about 2 h 15 min to release_eco2, then the clock-layer ECO, six passes of up to about 25 minutes at
+CLOCK_ECO_THREADS=8, since the router passed the machine's 48 GB at 12 threads on rel9, and the sign-off runs; 4 h 20
+min for rel7):
+
+    make release
+
+The chain runs its flow stages and ECO rounds at RELEASE_THREADS (12) whatever NUM_CORES says, and its clock-layer
+passes at CLOCK_ECO_THREADS (8): the flow's results repeat exactly only at one thread count, so only these counts make
+the database of the committed views. The thread count is one of the stage stamps' settings. The clock-layer passes need
+about 47 GB of memory. It runs `make release-eco`: the flow to GDS in the variant `release`, its sign-off run, the timing ECO into
 `release_eco` (13 ps hold margin; the leaf buffers in RELEASE_LEAF_MOVES move to their flops first; then make
 hold-gap) and its sign-off run, and a second round (slew with a 3% margin, and hold) into `release_eco2`; then `make
 release-final`: the clock-layer ECO into `release_clk` (flow/clock_layers.tcl: clock nets off their layers routed
@@ -92,7 +106,7 @@ commit, and the last step of release-final again at that commit (`make -k -o fin
 FLOW_VARIANT=release_fix SIGNOFF_FLAGS=--record`) close it, as for rel8_fix and rel9_fix.
 
 Other targets: the flow stages `make synth`, `place`, `cts`, `grt`, `route`, `finish` (each restarts from the first
-stage whose inputs changed in content), `make signoff` (sign-off and own scripts on the final database), `make eco`, `make clock-eco`, `make eco-swap`,
+stage whose inputs changed in content), `make signoff FLOW_VARIANT=NAME` (sign-off and own scripts on that variant's final database), `make eco`, `make clock-eco`, `make eco-swap`,
 `make layout-picture` (runs/ picture from the flow's final clock picture, with ImageMagick),
 `make check-layout`, `make scan-sim-final`, `make fourstate`, `make check-views`, and `make hold-gap` (the timing ECO's hold view against sign-off's), `make tests` (with `make test-fixed-wires` and `make test-hold-gap`),
 `make test-check-layout` and `make test-views` (each own check on its bad inputs).
