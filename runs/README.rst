@@ -57,6 +57,11 @@ rel9_eco    588f326  timing (37)   +45 (37) 0        +5 (37)  -          0     2
 rel9_eco2   588f326  ECO (38)      -        -        -        -          -     20,410       release9.rst
 rel9_clk    588f326  clock ECO(39) -        -        -        -          -     20,410       release9.rst
 rel9_fix    588f326  swap ECO (39) +47 (39) 0        +8 (39)  -          0     20,410       release9.rst
+rel10       81ec457  GDS (40)      +43 (40) 0        -1 (40)  0          0     20,281       release10.rst
+rel10_eco   81ec457  timing (40)   +45 (40) 0        +5 (40)  -          0     20,394       release10.rst
+rel10_eco2  81ec457  ECO (40)      -        -        -        -          -     20,410       release10.rst
+rel10_clk   81ec457  clock ECO(40) -        -        -        -          -     20,410       release10.rst
+rel10_fix   81ec457  swap ECO (41) +47 (41) 0        +8 (41)  -          0     20,410       release10.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -205,6 +210,13 @@ second trunk pass was killed at 47 GB), its remaining passes, the swap ECO and t
 release-final's commands at 8 threads, the views at cd72a64 and the recorded sign-off run at 026422d:
 signoff-rel9_fix, SIGNOFF PASS with 29 passed. make check-layout: clock_skew passes (core_clk 70.3 ps at SS),
 clock_layers passes, utilization 34.5% (listed); make check-views passes on both Liberty views.
+
+(40) One make signoff at 81ec457 (the release chain as one make call, unrecorded) in an empty build folder. Each step
+gave rel9's figures: signoff-rel10 failed on the items that the ECOs repair, signoff-rel10_eco on electrical (and
+rebuilt, since the variant has no views).
+
+(41) signoff-rel10_fix failed only the rebuilt check, on the order of the SS Liberty view's timing groups (29 passed);
+every figure of runs/signoff.csv equal. Own scripts as on rel9_fix (utilization 34.5%, listed).
 
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
 run signoff-rel9_fix, the last run with --record.

@@ -40,14 +40,52 @@ Second round (rel10_eco2)         RSZ-0032 41 hold buffers (as rel9_eco2); GDS a
 Clock-layer ECO (rel10_clk)       at 8 threads: first trunk pass 2,052 s (28 nets off their layers before it,
                                   clknet_2_1_0_neighbor_clk after it, as rel9_clk); leaf pass 2 s; second
                                   trunk pass 2,202 s (0 nets off after it); third 1 s; clean pass 2,113 s
-                                  (0 signal nets in a marker with a routed clock net); the repair pass routed
-                                  again the three signal nets that rel9_clk's did (net12578, net13782,
-                                  _004479_)
+                                  (0 signal nets in a marker with a routed clock net); repair pass 2,161 s,
+                                  the three signal nets that rel9_clk's routed again (net12578, net13782,
+                                  _004479_); no clock net off its layers
 ================================= =============================================================================
 
 Memory of the clock-layer passes, sampled once a minute (ps and free): the second trunk pass's openroad held up to
 46.1 GiB resident with 46.9 GiB of the machine's 47 GiB in use (17:22), the first 42.1 GiB, the clean pass 40.6 GiB.
 No sample found swap in use.
 
-The repair pass, the swap ECO, the parasitics, the views and the final sign-off run of this make call had not ended
-when this part of the record was written.
+After the repair pass (2,161 s, ended 18:36) the swap ECO gave u_neighbor_gate.u_icg its SLVT flavour, sign-off's
+parasitics group ran on rel10_fix (18:53), and make views wrote the views (18:56 to 19:03).
+
+Sign-off (signoff-rel10_fix)
+----------------------------
+
+The last step of the same make call, ``make -k -o finish signoff check-views FLOW_VARIANT=release_fix
+SIGNOFF_FLAGS=''`` (19:03 to 19:41)::
+
+    FAIL  rebuilt      2 of 3 items passed, 0 s
+            fail views/sundog_pcc_SS.lib: 766 entries differ from build/views/release_fix/sundog_pcc_SS.lib:
+            sundog_pcc/core_rst_n/timing/(its groups), ... sundog_pcc/bus/clu_data[127]/timing/related_pin
+            (dsp_clk against core_clk), ... and 761 more
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF FAIL sundog_pcc (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+Setup +46.8 ps; hold +8.1 ps (FF), +17.6 ps (shift SS), +32.0 ps (func SS), +20.2 ps (TT); worst clock-pin slew at TT
+44.52 ps; IR drop 1.39% (9.746 mV); cell area 10,702.8 um2; 48.95 mW. All 14 figures of runs/signoff.csv
+(signoff-rel9_fix) came out equal at the file's precision.
+
+The LEF and the FF Liberty view equal the committed views (release 1.5, rel9_fix) byte for byte. The SS view has the
+same lines, but the core_clk and dsp_clk timing groups of 131 pins (core_rst_n, clu_data[0..127], clu_type[0..1])
+stand in the other order, and the rebuilt check compares them in order. OpenSTA's write_timing_model does not keep
+that order from one session to the next. scripts/liberty_order.tcl (cb7100d) sorts each pin's timing groups by related
+pin, timing type, timing sense and text, and make views now writes the sorted model; sorted by it, the committed views
+and rel10_fix's built ones are identical at both corners (tclsh scripts/liberty_order.tcl on each, then cmp).
+
+Own scripts in the same make call: scan-sim-final ``PASS: 11013 flops in 8 chains shifted 1524 cycles``; fourstate
+PASS; check-layout as on rel9_fix (clock_layers 0 off; core_clk skew 70.3 ps SS / 44.6 ps FF, dsp_clk 29.4 / 8.3 ps;
+SLVT 5.3%; ``FAIL: utilization: utilization 34.5%``, listed in signoff/pending); check-views LEF VIEW PASS, LIBERTY VIEW
+SS PASS (largest difference -3.49 ps, clu_data[79] late rise), LIBERTY VIEW FF PASS (-2.18 ps, clu_data[0] early
+fall); reset bound slack at SS on the block side det_ready +172.13 ps, clu_type[1] +113.03 ps, as rel9_fix. make
+signoff exited with status 2 (the rebuilt check and check-layout's utilization).
+
+make views on rel10_fix at cb7100d and a sign-off run at that commit had not ended when this part of the record was
+written.

@@ -14,6 +14,15 @@ along the north edge, the union table and moment macros at the north-east corner
 edge. The die is 346.14 x 174.15 um, fixed at RTL freeze.
 
 ## Status
+`make signoff` from a clean checkout judges the hand-off database: with no FLOW_VARIANT it runs the release chain to
+release_fix with its views (81ec457; before that commit it judged the flow's own variant, the database before the
+ECOs). One such `make signoff` at 81ec457 in an empty build folder (runs rel10 to rel10_fix, runs/release10.rst, 12:55
+to 19:50) remade release 1.5's database: every figure in runs/signoff.csv came out equal, and the LEF and the FF
+Liberty view equal the committed ones byte for byte. Its sign-off run, signoff-rel10_fix, failed only the rebuilt
+check (29 passed): the SS view listed the core_clk and dsp_clk timing groups of 131 pins in the other order, which
+write_timing_model does not keep from one session to the next. The view writer now sorts them (cb7100d, see below
+for the run at that commit).
+
 Release 1.5 is the database rel9_fix (runs/release9.rst). It mends the two own checks that release 1.4 (rel8_fix,
 runs/release8.rst) failed, with the same RTL, constraints, floorplan and placement. The tree step now balances each
 leaf against its branch (588f326): on rel8 ten u_moment registers hung on a tap 160 um away came 62 ps after their
@@ -145,10 +154,14 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
   name in the first ECO round (RELEASE_LEAF_MOVES). Another placement can leave another leaf so, and its name would
   have to be listed.
 - Five mutants survive; doc/plan.rst (Verification, Mutants) gives each with its argument.
+- The clock-layer passes of rel10 (8 threads) held up to 46.1 GiB resident, with 46.9 GiB of the machine's 47 GiB in
+  use (sampled once a minute); a 16 GB swap file had been added for the run and no sample found it in use. A machine
+  with less memory will not finish `make signoff` or `make release`.
 - Release 1.5 came from make release at 588f326 (synthesis, floorplan and placement of rel8 kept by their stamps) up to
   the first clock-layer pass, the remaining passes, the swap ECO and the parasitics by a script of release-final's
-  commands at 588f326 (8 threads for the passes), the views at cd72a64 and the recorded run at 026422d; one make
-  release from an empty folder at the final commit has not run. On 12 threads the flow from the tree step took about
+  commands at 588f326 (8 threads for the passes), the views at cd72a64 and the recorded run at 026422d. The same chain
+  as one make call (`make signoff`, unrecorded) from an empty folder at 81ec457 remade it (runs/release10.rst); a
+  recorded `make release` from an empty folder has not run. On 12 threads the flow from the tree step took about
   55 minutes, each ECO round about 30 minutes; the clock-layer passes took up to 33 minutes each, and the router held
   41 to 47 GB of the machine's 48 at 8 or 12 threads: nothing that needs memory may run beside them. make finish
   re-merges the GDS on every call, so two targets that depend on finish must not run at the same time.
