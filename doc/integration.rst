@@ -224,8 +224,8 @@ Views
 -----
 
 ``make views FLOW_VARIANT=release_fix`` writes the views of the signed-off database into build/views/release_fix/,
-and ``make check-views`` checks them. The LEF and both Liberty views of release 1.5 (rel9_fix) are committed under
-views/.
+and ``make check-views`` checks them. The LEF and both Liberty views of release 1.5 are committed under views/, written
+from rel10_fix (the same database as rel9_fix, remade by make signoff) with each pin's timing groups in a sorted order.
 doc/plan.rst (Hand-off views) gives how they are written and the 5 ps tolerance of the Liberty check.
 
 ============================ ========================================================================================

@@ -127,7 +127,7 @@ from = ["u_det_fifo.g_row[*].row_data", "u_clu_fifo.g_row[*].row_data"]
 reason = "FIFO words, read only from rows that the synchronised write pointer has passed"
 
 # HAND-OFF VIEWS
-# Committed from make views on rel9_fix (views at cd72a64, runs/release9.rst); make release writes them
+# Committed from make views on rel10_fix at cb7100d (runs/release10.rst); make release writes them
 # before its recorded run.
 [[rebuilt]]
 committed = "views/sundog_pcc.lef"
