@@ -215,8 +215,9 @@ clock_layers passes, utilization 34.5% (listed); make check-views passes on both
 gave rel9's figures: signoff-rel10 failed on the items that the ECOs repair, signoff-rel10_eco on electrical (and
 rebuilt, since the variant has no views).
 
-(41) signoff-rel10_fix failed only the rebuilt check, on the order of the SS Liberty view's timing groups (29 passed);
-every figure of runs/signoff.csv equal. Own scripts as on rel9_fix (utilization 34.5%, listed).
+(41) signoff-rel10_fix at 81ec457 failed only the rebuilt check, on the order of the SS Liberty view's timing groups (29 passed);
+every figure of runs/signoff.csv equal. Own scripts as on rel9_fix (utilization 34.5%, listed). With the views written
+in sorted order and committed (7bf40f7), the sign-off run on rel10_fix at 7bf40f7 ended in SIGNOFF PASS, 30 passed.
 
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
 run signoff-rel9_fix, the last run with --record.

@@ -87,5 +87,16 @@ SS PASS (largest difference -3.49 ps, clu_data[79] late rise), LIBERTY VIEW FF P
 fall); reset bound slack at SS on the block side det_ready +172.13 ps, clu_type[1] +113.03 ps, as rel9_fix. make
 signoff exited with status 2 (the rebuilt check and check-layout's utilization).
 
-make views on rel10_fix at cb7100d and a sign-off run at that commit had not ended when this part of the record was
-written.
+Views and sign-off at 7bf40f7
+-----------------------------
+
+``make views FLOW_VARIANT=release_fix`` at cb7100d on rel10_fix (19:42 to 19:54) wrote SS and FF views equal byte for
+byte to the sorted rel10_fix views above; ``make views-commit`` (check-views: LEF VIEW PASS; LIBERTY VIEW SS PASS,
+-3.49 ps; LIBERTY VIEW FF PASS, -2.18 ps) put them under views/, committed at 7bf40f7. The LEF is unchanged.
+
+``make -o finish signoff-run FLOW_VARIANT=release_fix NUM_CORES=12`` at 7bf40f7 on rel10_fix (19:57 to 20:23), unrecorded::
+
+    SIGNOFF PASS sundog_pcc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own scripts were not run again at 7bf40f7: the database is the one that they passed (but for utilization) in the
+make signoff call above, and only the views changed.

@@ -20,8 +20,8 @@ ECOs). One such `make signoff` at 81ec457 in an empty build folder (runs rel10 t
 to 19:50) remade release 1.5's database: every figure in runs/signoff.csv came out equal, and the LEF and the FF
 Liberty view equal the committed ones byte for byte. Its sign-off run, signoff-rel10_fix, failed only the rebuilt
 check (29 passed): the SS view listed the core_clk and dsp_clk timing groups of 131 pins in the other order, which
-write_timing_model does not keep from one session to the next. The view writer now sorts them (cb7100d, see below
-for the run at that commit).
+write_timing_model does not keep from one session to the next. The view writer now sorts them (cb7100d); with views so written
+and committed (7bf40f7), the full sign-off run on rel10_fix at 7bf40f7 ended in SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels, faults) (runs/release10.rst).
 
 Release 1.5 is the database rel9_fix (runs/release9.rst). It mends the two own checks that release 1.4 (rel8_fix,
 runs/release8.rst) failed, with the same RTL, constraints, floorplan and placement. The tree step now balances each
