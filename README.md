@@ -17,7 +17,7 @@ edge. The die is 346.14 x 174.15 um, fixed at RTL freeze.
 `make signoff` from a clean checkout judges the hand-off database: with no FLOW_VARIANT it runs the release chain to
 release_fix with its views (81ec457; before that commit it judged the flow's own variant, the database before the
 ECOs). One such `make signoff` at 81ec457 in an empty build folder (runs rel10 to rel10_fix, runs/release10.rst, 12:55
-to 19:50) remade release 1.5's database: every figure in runs/signoff.csv came out equal, and the LEF and the FF
+to 19:41) gave release 1.5's database again by every measure compared (the GDS was not compared): every figure in runs/signoff.csv came out equal, and the LEF and the FF
 Liberty view equal the committed ones byte for byte. Its sign-off run, signoff-rel10_fix, failed only the rebuilt
 check (29 passed): the SS view listed the core_clk and dsp_clk timing groups of 131 pins in the other order, which
 write_timing_model does not keep from one session to the next. The view writer now sorts them (cb7100d); with views so written
