@@ -257,6 +257,7 @@ ECO_STOP_AFTER_PLACEMENT ?= 0
 ECO_STEPS         ?= design hold setup
 ECO_HOLD_MARGIN   ?=
 ECO_LEAF_MOVES    ?=
+ECO_GATE_SIZES    ?=
 ECO_SLEW_MARGIN   ?=
 ECO_SPEF    ?= build/signoff/$(ECO_SOURCE)/parasitics
 ECO_ORFS     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
@@ -268,7 +269,7 @@ eco: platform
 	mkdir -p $(ECO_RESULTS)
 	cp flow/eco.tcl $(ECO_RESULTS)/eco.tcl
 	ECO_SOURCE=$(ECO_SOURCE) ECO_MODES='$(ECO_MODES)' ECO_BALANCE_GATES=$(ECO_BALANCE_GATES) ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) \
-		ECO_STOP_AFTER_PLACEMENT=$(ECO_STOP_AFTER_PLACEMENT) ECO_STEPS='$(ECO_STEPS)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_LEAF_MOVES='$(ECO_LEAF_MOVES)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF)/FF.spef \
+		ECO_STOP_AFTER_PLACEMENT=$(ECO_STOP_AFTER_PLACEMENT) ECO_STEPS='$(ECO_STEPS)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_LEAF_MOVES='$(ECO_LEAF_MOVES)' ECO_GATE_SIZES='$(ECO_GATE_SIZES)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF)/FF.spef \
 		$(ECO_ORFS) run RUN_SCRIPT=$(ECO_RESULTS)/eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	for file in 1_2_yosys.v scan_chains.txt; do \
@@ -398,10 +399,13 @@ RELEASE_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(RELEASE_THREADS)
 # at ddebf2d) found 16 flops of this leaf at up to 98.9 ps of clock slew at TT (limit 60).
 RELEASE_LEAF_MOVES ?= clkbuf_2_2__f_dsp_domain_clk_regs
 
-# Flavour swaps after the clock-layer ECO. On rel7_clk (ac83c89) sign-off found u_neighbor_gate's
-# ICGx1 (LVT) driving its subtree's root buffer at 150.6 ps of slew at SS (limit 150); its SLVT
-# flavour read 130.3 ps on the same wires (runs/release7.rst). signoff-rel8 found 155.1 ps there.
-RELEASE_SWAPS ?= u_neighbor_gate.u_icg ICGx1_ASAP7_75t_SL
+# Clock gates that the first timing ECO gives a stronger ICG of the same pins (instance and
+# master, in pairs). u_neighbor_gate.u_icg drives its subtree's root buffer over about 90 um of
+# trunk wire; see flow/eco.tcl, CLOCK GATE SIZES.
+RELEASE_GATE_SIZES ?= u_neighbor_gate.u_icg ICGx4_ASAP7_75t_L
+
+# Flavour swaps after the clock-layer ECO (instance and master, in pairs): none.
+RELEASE_SWAPS ?=
 
 release: platform
 	$(RELEASE_MAKE) release-eco
@@ -411,7 +415,7 @@ release-eco: platform
 	-$(RELEASE_MAKE) signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)
 	test -s build/signoff/$(RELEASE_VARIANT)/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)/parasitics/FF.spef
 	$(RELEASE_MAKE) eco ECO_SOURCE=$(RELEASE_VARIANT) ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN) \
-		ECO_LEAF_MOVES='$(RELEASE_LEAF_MOVES)'
+		ECO_LEAF_MOVES='$(RELEASE_LEAF_MOVES)' ECO_GATE_SIZES='$(RELEASE_GATE_SIZES)'
 	-$(RELEASE_MAKE) -o finish signoff-run FLOW_VARIANT=$(RELEASE_VARIANT)_eco
 	test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/SS.spef && test -s build/signoff/$(RELEASE_VARIANT)_eco/parasitics/FF.spef
 	$(RELEASE_MAKE) hold-gap ECO_VARIANT=$(RELEASE_VARIANT)_eco ECO_HOLD_MARGIN=$(RELEASE_HOLD_MARGIN)
@@ -560,7 +564,7 @@ test-scan-sim: place
 	done
 
 # LAYOUT CHECK
-# Clock layers, skew, Vt mix and outline of the final database, timed on its extracted SPEF.
+# Clock layers, skew, clock slew, Vt mix and outline of the final database, timed on its extracted SPEF.
 LAYOUT_WORK     := $(CURDIR)/build/check_layout/$(FLOW_VARIANT)
 LAYOUT_OPENROAD := openroad -no_init -threads 2 -exit
 LAYOUT_INPUTS    = FLOW_VARS=$(OBJECTS_DIR)/vars.tcl CHECK_SPEF=$(RESULTS_DIR)/6_final.spef
@@ -579,10 +583,10 @@ test-check-layout: finish
 	@rm -f $(LAYOUT_WORK)/final.summary.txt $(LAYOUT_WORK)/layout_*
 	@$(LAYOUT_INPUTS) CHECK_DB=$(RESULTS_DIR)/6_final.odb CHECK_SUMMARY=$(LAYOUT_WORK)/final.summary.txt \
 		$(LAYOUT_OPENROAD) scripts/check_layout.tcl >$(LAYOUT_WORK)/final.check.log 2>&1; \
-	[ $$(wc -l <$(LAYOUT_WORK)/final.summary.txt) -eq 5 ] || { echo "FAIL: check_layout gave no summary of 6_final.odb"; exit 1; }
+	[ $$(wc -l <$(LAYOUT_WORK)/final.summary.txt) -eq 6 ] || { echo "FAIL: check_layout gave no summary of 6_final.odb"; exit 1; }
 	@for case in tests/cases/layout_*.tcl; do \
 		name=$$(basename $$case .tcl); \
-		key=$$(echo $$name | sed -n 's/^layout_\(clock_layers\|clock_skew\|slvt_share\|outline\|utilization\)_.*/\1/p'); \
+		key=$$(echo $$name | sed -n 's/^layout_\(clock_layers\|clock_skew\|clock_slew\|slvt_share\|outline\|utilization\)_.*/\1/p'); \
 		[ -n "$$key" ] || { echo "FAIL: $$case names no check"; exit 1; }; \
 		LAYOUT_DB=$(RESULTS_DIR)/6_final.odb BAD_DB=$(LAYOUT_WORK)/$$name.odb \
 			$(LAYOUT_OPENROAD) $$case >$(LAYOUT_WORK)/$$name.make.log 2>&1 || { echo "FAIL: $$case did not run"; exit 1; }; \

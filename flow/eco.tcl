@@ -147,6 +147,41 @@ proc changed_nets {} {
 }
 global_route -start_incremental
 
+# CLOCK GATE SIZES
+# The tree step keeps every clock gate at the synthesised ICGx1, the weakest driver in the tree,
+# and repair_design leaves clock nets alone. u_neighbor_gate.u_icg drives its subtree's root
+# buffer over about 90 um of trunk wire, which an ICGx1 brings to 130 ps and more of slew at SS
+# against the SDC's 75 ps on clock paths. Each pair in ECO_GATE_SIZES (instance, master) gives a
+# gate a stronger ICG of the same pins, ahead of the gate balance, so that the balance and the
+# hold repair see the new gate delay. The wider cell is legalised with the other changed cells;
+# its nets are routed again with the rest.
+if {[info exists ::env(ECO_GATE_SIZES)] && $::env(ECO_GATE_SIZES) ne ""} {
+    if {[llength $::env(ECO_GATE_SIZES)] % 2} {
+        error "eco.tcl: ECO_GATE_SIZES holds '$::env(ECO_GATE_SIZES)', not pairs of instance and master"
+    }
+    foreach {name master_name} $::env(ECO_GATE_SIZES) {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+            error "eco.tcl: ECO_GATE_SIZES names $name, which is not a clock gate of this database"
+        }
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL" || ![regexp {^ICG} $master_name]} {
+            error "eco.tcl: ECO_GATE_SIZES names $master_name, which is not a clock gate master"
+        }
+        set old [[$gate getMaster] getName]
+        set old_pins [lsort [lmap mterm [[$gate getMaster] getMTerms] {$mterm getName}]]
+        set new_pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+        if {$old_pins ne $new_pins} {
+            error "eco.tcl: $master_name has pins $new_pins, $old has $old_pins"
+        }
+        replace_cell $name $master_name
+        if {[[$gate getMaster] getName] ne $master_name} {
+            error "eco.tcl: $name is still [[$gate getMaster] getName] after replace_cell"
+        }
+        puts "eco: clock gate $name from $old to $master_name"
+    }
+}
+
 # GATE BALANCE
 # The tree step places each clock gate by placement-estimated arrivals. On route3's sign-off
 # parasitics the u_neighbor_gate subtree (3,322 flops) came 55 ps before the ungated flops of

@@ -1,10 +1,14 @@
 # Flavour swap on a routed database: each named cell takes another threshold flavour of the same
 # cell. ASAP7's flavours share outline and pin shapes, so the wires stay as they are; only the
 # GDS is merged again.
-foreach name {ECO_SOURCE_DB ECO_TARGET_DB ECO_SWAPS} {
+# An empty ECO_SWAPS writes the source database unchanged.
+foreach name {ECO_SOURCE_DB ECO_TARGET_DB} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco_swap.tcl: $name is not set"
     }
+}
+if {![info exists ::env(ECO_SWAPS)]} {
+    error "eco_swap.tcl: ECO_SWAPS is not set"
 }
 if {[llength $::env(ECO_SWAPS)] % 2} {
     error "eco_swap.tcl: ECO_SWAPS holds '$::env(ECO_SWAPS)', not pairs of instance and master"
@@ -45,6 +49,9 @@ foreach {name master_name} $::env(ECO_SWAPS) {
     }
     $inst swapMaster $master
     puts "eco_swap: $name from [$old getName] to $master_name"
+}
+if {![llength $::env(ECO_SWAPS)]} {
+    puts "eco_swap: no swaps"
 }
 
 # SUPPLIES

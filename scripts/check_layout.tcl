@@ -3,7 +3,7 @@
 
 set script [file normalize [info script]]
 set failures 0
-set checks {clock_layers clock_skew slvt_share outline utilization}
+set checks {clock_layers clock_skew clock_slew slvt_share outline utilization}
 set failed [dict create]
 set figures [dict create]
 proc fail {key message} {
@@ -27,6 +27,9 @@ set max_skew 80.0
 set trunk_bottom_layer M5
 set leaf_top_layer M4
 set corners {slow fast}
+# Clock slew is judged at every corner that sign-off times, in both modes.
+set slew_corners {slow typical fast}
+set slew_modes {func shift}
 # A trunk wire below the trunk layers counts as pin access when it lies wholly within this
 # distance of a pin of its own net. The router drops from M5 to an M1 pin through M2 to M4 and
 # often jogs on them to clear neighbouring pins. In the first routed run of variant base, 97% of
@@ -106,7 +109,7 @@ proc domain_sinks {block clock} {
 }
 
 proc lib_files {corner} {
-    set names [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+    set names [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
     set files {}
     foreach name [list $names ADDITIONAL_LIBS] {
         if {![info exists ::env($name)] || ![llength $::env($name)]} {
@@ -114,7 +117,7 @@ proc lib_files {corner} {
         }
         lappend files {*}$::env($name)
     }
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS typical TT fast FF} $corner]
     foreach file $files {
         if {![file readable $file]} {
             error "liberty file $file is not readable"
@@ -136,12 +139,29 @@ proc lib_files {corner} {
     return $files
 }
 
-# SKEW SESSION
+# The SDC's transition limit on clock paths (set_max_transition VALUE -clock_path), in ps.
+proc clock_path_limit {sdc} {
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    set limits [regexp -all -inline -line {^\s*set_max_transition\s+(\S+)\s+-clock_path\s} $text]
+    if {[llength $limits] != 2 || ![string is double -strict [lindex $limits 1]] || [lindex $limits 1] <= 0} {
+        error "$sdc sets no single clock-path transition limit"
+    }
+    return [lindex $limits 1]
+}
+
+# CORNER SESSIONS
 # Each corner is timed in a session of its own, so that it gets its own derates from the SDC.
-# The session prints one line per clock: corner, clock, sink count, then the earliest and the
-# latest arrival with their pins.
+# A skew session (CHECK_CORNER alone; func mode) prints one line per clock: corner, clock, sink
+# count, then the earliest and the latest arrival with their pins. A slew session (CHECK_CORNER
+# and CHECK_SLEW_MODE) prints the slew of every pin of the clock tree against the mode's SDC.
 if {[info exists ::env(CHECK_CORNER)]} {
     set corner $::env(CHECK_CORNER)
+    set mode [expr {[info exists ::env(CHECK_SLEW_MODE)] ? $::env(CHECK_SLEW_MODE) : "func"}]
+    if {$mode ni {func shift}} {
+        error "CHECK_SLEW_MODE is $mode, not func or shift"
+    }
     source $::env(FLOW_VARS)
     foreach file [lib_files $corner] {
         read_liberty $file
@@ -151,7 +171,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
 
     set ::env(SIGNOFF_ROLE) $corner
     set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
+    read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
 
     # Every clock net must have its parasitics in the SPEF. Other drivers may lack them, such
@@ -188,6 +208,55 @@ if {[info exists ::env(CHECK_CORNER)]} {
     } else {
         source $::env(SET_RC_TCL)
         estimate_parasitics -placement
+    }
+
+    # CLOCK SLEW
+    # Every pin of the tree from the three clock ports (tree cells' inputs and outputs, clock
+    # gates, the muxes, register and macro clock pins) against the SDC's clock-path limit: the
+    # larger of the rising and falling late slew. One line per session, then one per pin over.
+    if {[info exists ::env(CHECK_SLEW_MODE)]} {
+        set limit [clock_path_limit constraints/$mode.sdc]
+        set starts [lmap port {core_clk dsp_clk scan_clk} {[$block findBTerm $port] getNet}]
+        set pins [dict create]
+        dict for {name item} [lindex [clock_walk $block $starts] 0] {
+            set net [lindex $item 0]
+            foreach iterm [$net getITerms] {
+                set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set pin [sta::find_pin $pin_name]
+                if {$pin eq "NULL" || $pin eq ""} {
+                    error "clock pin $pin_name unknown to the timer"
+                }
+                dict set pins [get_full_name $pin] $pin
+            }
+        }
+        set worst ""
+        set over {}
+        dict for {name pin} $pins {
+            set slew ""
+            foreach edge {rise fall} {
+                set value [sta::pin_property $pin slew_max_$edge]
+                if {![string is double -strict $value] || $value < 0 || $value > 1e6} {
+                    error "no $edge slew at $name ($value)"
+                }
+                if {$slew eq "" || $value > $slew} {
+                    set slew $value
+                }
+            }
+            if {$worst eq "" || $slew > [lindex $worst 0]} {
+                set worst [list $slew $name]
+            }
+            if {$slew > $limit} {
+                lappend over [list $slew $name]
+            }
+        }
+        if {$worst eq ""} {
+            error "no clock pins found"
+        }
+        puts [list slew $corner $mode $limit [dict size $pins] [llength $over] {*}$worst]
+        foreach item [lsort -real -decreasing -index 0 $over] {
+            puts [list over $corner $mode {*}$item]
+        }
+        exit 0
     }
 
     # The spread is taken over late arrivals, with the corner's derates, at each register's
@@ -526,6 +595,62 @@ proc check_clock_skew {} {
     if {$worst ne ""} {
         set source [expr {[info exists ::env(CHECK_SPEF)] ? "SPEF" : "placement estimate"}]
         dict set ::figures clock_skew [format "worst %.1f ps (%s %s, %s)" {*}$worst $source]
+    }
+}
+
+# CLOCK SLEW
+# The SDC limits the transition on clock paths (75 ps) apart from data paths. Each corner and
+# mode is timed in a session of its own on the same SPEF.
+proc check_clock_slew {} {
+    set session [auto_execok openroad]
+    if {$session eq ""} {
+        fail clock_slew "openroad not found for the corner sessions"
+        return
+    }
+    set worst ""
+    set sessions 0
+    foreach corner $::slew_corners {
+        lib_files $corner
+        foreach mode $::slew_modes {
+            set log [file rootname $::env(CHECK_SUMMARY)]_slew_${corner}_$mode.log
+            set ::env(CHECK_CORNER) $corner
+            set ::env(CHECK_SLEW_MODE) $mode
+            set status [catch {exec {*}$session -no_init -threads [ord::thread_count] -exit $::script >$log 2>@1} message]
+            unset ::env(CHECK_CORNER) ::env(CHECK_SLEW_MODE)
+            set handle [open $log]
+            set lines [split [read $handle] "\n"]
+            close $handle
+            if {$status} {
+                fail clock_slew "$corner $mode session failed: [lindex [lsearch -all -inline -regexp $lines {Error|ERROR}] 0] (see $log)"
+                continue
+            }
+            set line [lsearch -inline -glob $lines "slew $corner $mode *"]
+            if {$line eq "" || ![string is list $line] || [llength $line] != 8} {
+                fail clock_slew "$corner $mode session gave no slew line (see $log)"
+                continue
+            }
+            lassign $line - - - limit count over slew pin
+            set listed [lsearch -all -inline -glob $lines "over $corner $mode *"]
+            if {[llength $listed] != $over} {
+                fail clock_slew "$corner $mode session counted $over pins over but listed [llength $listed] (see $log)"
+                continue
+            }
+            incr sessions
+            set text [format "%s %s: worst %.2f ps at %s over %d clock pins (limit %s ps)" $corner $mode $slew $pin $count $limit]
+            if {$over} {
+                set pins [join [lmap item [lrange $listed 0 3] {format "%s %.2f ps" [lindex $item 4] [lindex $item 3]}] ", "]
+                fail clock_slew "$text; $over pins over: $pins"
+            } else {
+                pass clock_slew $text
+            }
+            if {$worst eq "" || $slew > [lindex $worst 0]} {
+                set worst [list $slew $pin $corner $mode $limit]
+            }
+        }
+    }
+    if {$worst ne "" && $sessions == [llength $::slew_corners] * [llength $::slew_modes]} {
+        set source [expr {[info exists ::env(CHECK_SPEF)] ? "SPEF" : "placement estimate"}]
+        dict set ::figures clock_slew [format "worst %.2f ps at %s (%s %s, limit %s ps, %s)" {*}$worst $source]
     }
 }
 
