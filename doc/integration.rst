@@ -112,7 +112,8 @@ scan_clk          10,000       shift  50 / 8            not measured      551.5 
 Periods and uncertainties are those of constraints/func.sdc and constraints/shift.sdc. The skew figures (SS / FF, ps)
 are make check-layout's on rel3_eco2, as the spread of late register clock arrivals at each corner, against a limit of
 80 ps. The insertion delay (SS / FF, ps) is sign-off's mean clock arrival at the registers in signoff-rel3_eco2, which
-is also the reference that the stream budgets count from. Every SDC limits clock transitions to 75 ps.
+is also the reference that the stream budgets count from. Every SDC limits clock transitions to 75 ps, which release
+1.5 misses at one clock gate (Known weaknesses).
 
 - Each domain's clock passes a clock mux (pcc_clock_mux, an AO22x2 with an INVx1 on test_mode). u_core_clock_mux and
   u_dsp_clock_mux pass core_clk and dsp_clk while test_mode is 0 and scan_clk while it is 1.
@@ -270,6 +271,12 @@ The kit's fakeram macros have one typical Liberty view and no layout. These figu
 
 Known weaknesses
 ----------------
+
+- Release 1.5 misses the SDC's 75 ps limit on clock-path transitions at u_neighbor_gate's clock gate, an ICGx1 that
+  drives its subtree's root buffer over about 90 um of trunk wire: 134.8 ps at clkbuf_0_neighbor_clk/A and 132.9 ps at
+  the gate's GCLK at SS, 93.8 and 90.9 ps at TT, in both modes (a build of cad0179 from a clean checkout). The views
+  time that net as it is. The release chain now gives the gate an ICGx4 in its first timing ECO, which read 50.9 ps at
+  the root buffer's input at SS on rel11_eco (runs/release11.rst); no released database has it yet.
 
 - In release 1.0, 58 routed clock wires left their layer ranges (make check-layout on rel3_eco2): the detailed router
   leaves the trunks' M5 and M6 guides for short M4 steps (runs/clock_layers.rst). Release 1.1 routes those nets again

@@ -376,6 +376,11 @@ same session can first balance the clock gates on the sign-off parasitics (ECO_B
 u_neighbor_gate subtree arrived 55 ps before the ungated core_clk flops, although the placement estimate had them level.
 Each gate may take up to three BUFx2 stages of about 33 ps on its clock input, chosen for the narrowest spread of the
 domain's register arrivals, the figure that the skew target bounds, rather than for the branches' mean arrivals.
+Before the balance, the clock gates named in ECO_GATE_SIZES take a stronger ICG of the same pins (replace_cell), so that
+the balance and the hold repair see the new gate delay. The tree step leaves every gate at the synthesised ICGx1 and
+repair_design does not touch clock nets, and u_neighbor_gate's gate drives its subtree's root buffer over about 90 um of
+trunk wire: as an ICGx1 it reached 153.5 ps at that buffer's input at SS on rel11's flow database (make check-layout),
+against the 75 ps clock transition limit. make release gives it an ICGx4 (LVT).
 The session reads the SPEF before the mode's SDC, because the input delays count from a reference register that
 the SDC picks at the mean clock arrival when it is read. Nets that the session creates or splits get placement
 estimates, since the SPEF gives a new net no wires and a split net the old whole net's, except clock nets, which keep

@@ -62,6 +62,8 @@ rel10_eco   81ec457  timing (40)   +45 (40) 0        +5 (40)  -          0     2
 rel10_eco2  81ec457  ECO (40)      -        -        -        -          -     20,410       release10.rst
 rel10_clk   81ec457  clock ECO(40) -        -        -        -          -     20,410       release10.rst
 rel10_fix   81ec457  swap ECO (41) +47 (41) 0        +8 (41)  -          0     20,410       release10.rst
+rel11       cad0179  GDS (42)      -        -        -        -          -     20,281       release11.rst
+rel11_eco   5c4ff53  timing (43)   +46 (43) 0        +5 (43)  -          0     20,407       release11.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -218,6 +220,14 @@ rebuilt, since the variant has no views).
 (41) signoff-rel10_fix at 81ec457 failed only the rebuilt check, on the order of the SS Liberty view's timing groups (29 passed);
 every figure of runs/signoff.csv equal. Own scripts as on rel9_fix (utilization 34.5%, listed). With the views written
 in sorted order and committed (7bf40f7), the sign-off run on rel10_fix at 7bf40f7 ended in SIGNOFF PASS, 30 passed.
+
+(42) The release chain's flow in an empty build folder on a new machine (2 h 5 min at 12 threads), with sign-off's
+parasitics group alone in place of the full run; no sign-off figures. Area from make check-layout (cells and macros),
+whose new clock_slew check failed on it (153.51 ps at clkbuf_0_neighbor_clk/A at SS, limit 75 ps).
+
+(43) The first timing ECO with u_neighbor_gate.u_icg as an ICGx4 (RELEASE_GATE_SIZES). signoff-rel11_eco failed only
+rebuilt (no views of this variant; 29 passed); electrical passed. make check-layout: clock_slew passed, worst 72.73 ps
+at SS.
 
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
 run signoff-rel9_fix, the last run with --record.

@@ -1,0 +1,102 @@
+Clock gate transition: a stronger gate in the first timing ECO (runs rel11, rel11_eco)
+=====================================================================================
+
+Every SDC limits the transition on clock paths to 75 ps (set_max_transition 75 -clock_path), at every corner and in
+both modes. Release 1.5 (rel9_fix, remade as rel10_fix) misses it at one clock gate: a build of cad0179 from a clean
+checkout (not run here) reported clkbuf_0_neighbor_clk/A at 134.8 ps and u_neighbor_gate.u_icg/GCLK at 132.9 ps at SS,
+and 93.8 and 90.9 ps at TT, in func and shift mode alike. Sign-off's runs of this project did not report it (signoff-rel10_fix
+passed electrical and clocks, runs/release10.rst), and none of the project's own checks read the SDC's clock-path
+limit. This record gives the cause, the change, and how far the release chain ran
+with it. Figures were read from the make logs, the stage logs, make check-layout's output and sign-off's report, none
+of which are committed.
+
+Cause
+-----
+
+The tree step leaves every clock gate at the ICGx1 that synthesis maps (pcc_clock_gate), and repair_design leaves clock
+nets alone. u_neighbor_gate.u_icg drives its subtree's root buffer clkbuf_0_neighbor_clk over about 90 um of trunk wire
+(runs/gate_balance.rst). At SS an ICGx1 (LVT) gives 136 ps of output transition into 11.5 fF and an ICGx4 (LVT) 39 ps
+(the kit's SEQ Liberty tables at SS, GCLK rise, third input-slew index). The swap of the gate to its SLVT flavour after the
+clock-layer ECO (RELEASE_SWAPS, since rel7_fix) brought it under the 150 ps data limit only.
+
+Change (5c4ff53)
+----------------
+
+- flow/eco.tcl: ECO_GATE_SIZES, pairs of instance and master; each named gate takes the named ICG (replace_cell) before
+  the gate balance, so that the balance and the hold repair time the new gate. It refuses an instance or master that is
+  not an ICG, and a master with other pins. The wider cell (ICGx4 is 1.134 um against 0.972 um) is legalised with the
+  other changed cells, and its nets are routed again with every other net.
+- Makefile: RELEASE_GATE_SIZES = u_neighbor_gate.u_icg ICGx4_ASAP7_75t_L goes to the first timing ECO of the release
+  chain. RELEASE_SWAPS is now empty, and flow/eco_swap.tcl writes the database unchanged for an empty list.
+- scripts/check_layout.tcl: a new check, clock_slew. One timing session per corner (SS, TT, FF, each with its derates)
+  and mode (func.sdc, shift.sdc) on the variant's SPEF reads the late rising and falling transition at every pin of the
+  clock tree from the three clock ports (tree cells, clock gates, muxes, register and macro clock pins) and judges it
+  against the value of the mode SDC's set_max_transition -clock_path. tests/cases/layout_clock_slew_gate_x1.tcl puts
+  the gate back to an ICGx1 in a copy of the final database.
+
+Machine
+-------
+
+This machine came with an empty /var/cache, so the chain started from nothing. Its flow took 2 h 5 min at 12 threads
+(detailed route 1:04:15 with a peak of 38.5 GB, against 1,557 s on the machine of rel10) and the first timing ECO's
+detailed route 54 min. At that pace the chain to release_fix takes well over the working day that was left, so it was
+run only as far as below.
+
+Runs
+----
+
+================================= =============================================================================
+Step                              Result
+================================= =============================================================================
+Flow (rel11)                      the release chain's first step (make signoff-run FLOW_VARIANT=release at
+                                  cad0179, NUM_CORES=12, whose flow inputs equal 5c4ff53's in content), 09:31
+                                  to 11:36; stopped before its full sign-off run. Tree step as rel9 and rel10
+                                  (macro hang-ups, leaf balance)
+Parasitics of rel11               ``signoff run ... -D variant=release -j 12 --only parasitics`` at 5c4ff53, in
+                                  place of the full sign-off run of release-eco, to save its time; so there are
+                                  no signoff-rel11 figures
+make check-layout, rel11          clock_slew FAIL: 153.51 ps at clkbuf_0_neighbor_clk/A and 151.90 ps at
+(5c4ff53)                         u_neighbor_gate.u_icg/GCLK at SS, 102.89 and 100.30 ps at TT, and 16 flops
+                                  of the dsp_clk leaf that RELEASE_LEAF_MOVES moves at about 100 ps at every
+                                  corner (18 pins over at SS and TT, 17 at FF); clock_layers FAIL (41 wires off,
+                                  as before any clock-layer ECO); clock_skew 73.3 ps (core_clk, SS);
+                                  utilization 34.3%; 9 min 36 s
+First timing ECO (rel11_eco)      at 5c4ff53 (make eco as in release-eco): ``eco: clock gate
+                                  u_neighbor_gate.u_icg from ICGx1_ASAP7_75t_L to ICGx4_ASAP7_75t_L``; gate
+                                  balance: u_neighbor_gate's 3,322 registers mean 550.1 ps against the ungated
+                                  flops' 598.0 ps, one stage; u_union_gate one stage (window 81.8 ps, 61.0 ps
+                                  expected); leaf buffer moved; 82 hold buffers; 1,728 new, resized or moved
+                                  cells; every net routed again (detailed route 54 min, 0 antenna nets)
+make check-layout, rel11_eco      clock_slew pass: worst 72.73 ps at SS, 65.70 ps at TT, 63.46 ps at FF, each at
+                                  clkbuf_leaf_67_moment_clk/A, in both modes (14,739 clock pins); clock_skew
+                                  core_clk 67.7 ps SS / 42.5 ps FF, dsp_clk 29.8 / 8.5 ps; clock_layers FAIL
+                                  (37 wires off; the clock-layer ECO comes later in the chain); SLVT 5.3%;
+                                  utilization 34.5%; 10 min 36 s
+The gate's net on rel11_eco       a scratch timing session (func mode, the flow's SPEF; not committed):
+                                  u_neighbor_gate.u_icg/GCLK 45.20 ps and clkbuf_0_neighbor_clk/A 50.90 ps at
+                                  SS, 30.16 and 38.29 ps at TT (rising; falling is lower)
+Bad case on rel11_eco             tests/cases/layout_clock_slew_gate_x1.tcl, then check_layout.tcl on the copy
+                                  with rel11_eco's SPEF: exit 1, ``FAIL: clock_slew: slow func: worst 154.88 ps
+                                  at clkbuf_0_neighbor_clk/A ... 2 pins over``, 103.76 ps at TT, 76.98 ps at FF
+signoff-rel11_eco (5c4ff53)       make -o finish signoff-run FLOW_VARIANT=release_eco NUM_CORES=12: SIGNOFF FAIL
+                                  (29 passed; failed: rebuilt, since the variant has no views; not applicable:
+                                  frozen, antenna, levels, faults). electrical passed (worst 149.6 ps at SS,
+                                  a data pin), where signoff-rel10_eco failed on clkbuf_0_neighbor_clk/A at
+                                  156.2 ps; clocks passed (TT clock-pin slew 44.25 ps). Setup +45.5 ps (func SS);
+                                  hold +4.7 ps (FF), +9.8 ps (shift SS), +14.0 ps (func SS), +15.4 ps (TT);
+                                  IR drop 1.39%; 48.95 mW; cell area 10,700 um2; record passed (16 of 16)
+make hold-gap, rel11_eco          "margin covers the held endpoints' gap: yes"; largest gap +17.04 ps at SS in
+                                  both modes (4 endpoints a mode over the 13 ps margin, none of them held by the
+                                  session), +11.71 ps at FF; no sign-off hold miss
+================================= =============================================================================
+
+The worst clock pin on rel11_eco stands 2.27 ps under the limit at SS, at the input of a moment_clk leaf buffer, whose
+transition comes mostly from its trunk wire (63.46 ps at FF against 72.73 ps at SS). The clock-layer ECO routes the
+trunk nets again, so that figure can move either way before release_fix.
+
+Not run
+-------
+
+A sign-off run of the second hold round (rel11_eco2, see below), the clock-layer ECO, the swap step, the
+views and the full sign-off run of release_fix with the change, and make test-check-layout as a whole (the new case
+was run by hand as above). The committed views and runs/signoff.csv remain release 1.5's.

@@ -14,6 +14,18 @@ along the north edge, the union table and moment macros at the north-east corner
 edge. The die is 346.14 x 174.15 um, fixed at RTL freeze.
 
 ## Status
+Every SDC limits clock-path transitions to 75 ps, and release 1.5 misses that limit at one clock gate, which its
+sign-off runs did not report (Open items, first four). The release chain now gives that gate, u_neighbor_gate.u_icg,
+an ICGx4 in its first timing ECO, and `make check-layout` judges every clock-tree pin against the SDC's clock-path
+limit at SS, TT and FF in both modes (5c4ff53). From an empty build folder on this machine the chain at 5c4ff53 ran
+through the first timing ECO and its sign-off run (runs rel11 and rel11_eco, runs/release11.rst): on rel11_eco the
+gate's output reads 45.2 ps and the worst clock-tree pin 72.73 ps at SS (make check-layout), and signoff-rel11_eco
+failed only the rebuilt check, which a variant without views fails (29 passed; setup +45.5 ps, hold +4.7 ps). The
+second hold round, the clock-layer ECO, the views and the sign-off run of release_fix have not run with the change.
+The hand-off database, views/ and runs/signoff.csv therefore remain release 1.5's. A `make signoff` at this commit
+builds a new database, whose views are not expected to equal the committed ones: its rebuilt check would then fail
+until the views are written from that database and committed (`make views-commit FLOW_VARIANT=release_fix`).
+
 `make signoff` from a clean checkout judges the hand-off database: with no FLOW_VARIANT it runs the release chain to
 release_fix with its views (81ec457; before that commit it judged the flow's own variant, the database before the
 ECOs). One such `make signoff` at 81ec457 in an empty build folder (runs rel10 to rel10_fix, runs/release10.rst, 12:55
@@ -57,6 +69,7 @@ hold buffers in runs/scan_chain_order.rst.
 | Hold, func and shift, every corner | at least 0 | +8.1 ps (FF), +17.6 ps (SS, shift), +20.2 ps (TT) | signoff-rel9_fix |
 | dsp_rst_n to det_ready, clu_valid, clu_type[0] and clu_type[1], SS | within the 1,250 ps reset bound | +172.1, +139.6, +135.6 and +113.0 ps of slack | make check-views on rel9_fix, block side (runs/release9.rst) |
 | Transition, data / clock pins | 150 / 60 ps | passed; clock 44.5 ps at TT | signoff-rel9_fix |
+| Transition on clock paths (SDC), every clock-tree pin, SS, TT and FF, both modes | 75 ps | release 1.5: missed (Open items); 72.73 ps at SS on rel11_eco, before the clock-layer ECO | make check-layout, rel11_eco |
 | Static IR drop | at most 2% | 1.39% on the worse rail (9.7 mV) | signoff-rel9_fix |
 | DRC deck, LVS (no class beyond a stock block's) | none | passed | signoff-rel9_fix |
 | Die area | at most 60,281 um2 | 60,280 um2 | signoff-rel9_fix (goals) |
@@ -101,13 +114,14 @@ The chain runs its flow stages and ECO rounds at RELEASE_THREADS (12) whatever N
 passes at CLOCK_ECO_THREADS (8): the flow's results repeat exactly only at one thread count, so only these counts make
 the database of the committed views. The thread count is one of the stage stamps' settings. The clock-layer passes need
 about 47 GB of memory. It runs `make release-eco`: the flow to GDS in the variant `release`, its sign-off run, the timing ECO into
-`release_eco` (13 ps hold margin; the leaf buffers in RELEASE_LEAF_MOVES move to their flops first; then make
-hold-gap) and its sign-off run, and a second round (slew with a 3% margin, and hold) into `release_eco2`; then `make
+`release_eco` (13 ps hold margin; first the clock gates in RELEASE_GATE_SIZES take a stronger ICG, now
+u_neighbor_gate's an ICGx4, and the leaf buffers in RELEASE_LEAF_MOVES move to their flops; then make hold-gap) and its sign-off run, and a second round (slew with a 3% margin, and hold) into `release_eco2`; then `make
 release-final`: the clock-layer ECO into `release_clk` (flow/clock_layers.tcl: clock nets off their layers routed
 again alone under hard layers with every other net's wires typed FIXED, then a clean and a repair pass on the
 router's markers; one openroad session a pass, six passes of up to about 25 minutes and 45 GB; a pass whose inputs
 are unchanged in content is not run again), the swap ECO into `release_fix` (flow/eco_swap.tcl: the cells in
-RELEASE_SWAPS, now u_neighbor_gate's clock gate alone, take their SLVT flavour, wires kept), sign-off's parasitics group alone, the hand-off views into
+RELEASE_SWAPS take another flavour of the same outline, wires kept; the list is now empty, so the database passes
+unchanged), sign-off's parasitics group alone, the hand-off views into
 build/views/release_fix/, and the full sign-off run (recorded in runs/signoff.csv) with the project's own scripts and
 the view checks on that database. `make release-final` alone restarts from the clock-layer ECO. When the new views
 differ from the committed ones, the recorded run fails on rebuilt; `make views-commit FLOW_VARIANT=release_fix`, a
@@ -142,6 +156,17 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
 | runs/ | the runs table and a record of each run that decided something |
 
 ## Open items
+The first four are release 1.5's misses of the SDC's 75 ps limit on clock-path transitions, as a build of cad0179 from
+a clean checkout reported them (not run here); the same two pins in func and shift mode. The first timing ECO's ICGx4
+mends them on rel11_eco (45.2 ps at the gate's output at SS, 38.3 ps at TT; runs/release11.rst), but no released
+database has the change yet.
+- sundog_pcc:electrical:slew/func/SS: clkbuf_0_neighbor_clk/A 134.8 ps, u_neighbor_gate.u_icg/GCLK 132.9 ps (limit 75 ps).
+- sundog_pcc:electrical:slew/func/TT: clkbuf_0_neighbor_clk/A 93.82 ps, u_neighbor_gate.u_icg/GCLK 90.86 ps (limit 75 ps).
+- sundog_pcc:electrical:slew/shift/SS: clkbuf_0_neighbor_clk/A 134.8 ps, u_neighbor_gate.u_icg/GCLK 132.9 ps (limit 75 ps).
+- sundog_pcc:electrical:slew/shift/TT: clkbuf_0_neighbor_clk/A 93.82 ps, u_neighbor_gate.u_icg/GCLK 90.86 ps (limit 75 ps).
+- The release chain at 5c4ff53 ran only through the first timing ECO and its sign-off run (runs/release11.rst): on this
+  machine the flow took 2 h 5 min and each full detailed route about an hour. The worst clock-tree pin of rel11_eco,
+  clkbuf_leaf_67_moment_clk/A, stands 2.27 ps under the limit at SS, and the clock-layer ECO routes its trunk again.
 - Utilization stays at 34.5% in the frozen outline (doc/plan.rst, RTL freeze).
 - Hold repair costs 9,462 buffers on rel8_fix: 7,303 in the flow and 2,159 in the two ECO rounds (scripts/scan_link_leaves.tcl).
   6,406 of them stand on scan links whose two flops hang on different clock leaves, because the chains are stitched
