@@ -90,13 +90,24 @@ make hold-gap, rel11_eco          "margin covers the held endpoints' gap: yes"; 
                                   session), +11.71 ps at FF; no sign-off hold miss
 ================================= =============================================================================
 
-The worst clock pin on rel11_eco stands 2.27 ps under the limit at SS, at the input of a moment_clk leaf buffer, whose
-transition comes mostly from its trunk wire (63.46 ps at FF against 72.73 ps at SS). The clock-layer ECO routes the
-trunk nets again, so that figure can move either way before release_fix.
+Second hold round (rel11_eco2)
+------------------------------
+
+make eco as in release-eco's last step, at 5c4ff53 on signoff-rel11_eco's parasitics (13:46 to 15:01): repair_design
+mended one slew miss; the func round inserted 102 hold buffers (worst hold before it +1.36 ps against the 13 ps
+margin), the shift round none; 196 new, resized or moved cells; every net routed again (detailed route 52 min, 0
+antenna nets). make check-layout on rel11_eco2 (7 min 53 s): clock_slew passed, worst 74.49 ps at
+SS, 67.34 ps at TT and 65.04 ps at FF, again at clkbuf_leaf_67_moment_clk/A in both modes; clock_skew 68.2 ps
+(core_clk, SS); clock_layers FAIL (33 wires off, before the clock-layer ECO); SLVT 5.3%; utilization 34.5%. No sign-off run of rel11_eco2 was made, as in the chain.
+
+The worst clock pin stands 2.27 ps under the limit at SS on rel11_eco and 0.51 ps under it on rel11_eco2, at the input
+of a moment_clk leaf buffer, clkbuf_leaf_67_moment_clk, whose transition comes mostly from its trunk wire (65.04 ps at
+FF against 74.49 ps at SS on rel11_eco2). The clock-layer ECO routes the trunk nets again, so that pin can pass the
+limit on release_fix; nothing in the chain mends it yet.
 
 Not run
 -------
 
-A sign-off run of the second hold round (rel11_eco2, see below), the clock-layer ECO, the swap step, the
+A sign-off run of the second hold round (rel11_eco2), the clock-layer ECO, the swap step, the
 views and the full sign-off run of release_fix with the change, and make test-check-layout as a whole (the new case
 was run by hand as above). The committed views and runs/signoff.csv remain release 1.5's.

@@ -21,7 +21,8 @@ limit at SS, TT and FF in both modes (5c4ff53). From an empty build folder on th
 through the first timing ECO and its sign-off run (runs rel11 and rel11_eco, runs/release11.rst): on rel11_eco the
 gate's output reads 45.2 ps and the worst clock-tree pin 72.73 ps at SS (make check-layout), and signoff-rel11_eco
 failed only the rebuilt check, which a variant without views fails (29 passed; setup +45.5 ps, hold +4.7 ps). The
-second hold round, the clock-layer ECO, the views and the sign-off run of release_fix have not run with the change.
+second hold round (rel11_eco2) ran too, without a sign-off run; the clock-layer ECO, the views and the sign-off run of
+release_fix have not run with the change.
 The hand-off database, views/ and runs/signoff.csv therefore remain release 1.5's. A `make signoff` at this commit
 builds a new database, whose views are not expected to equal the committed ones: its rebuilt check would then fail
 until the views are written from that database and committed (`make views-commit FLOW_VARIANT=release_fix`).
@@ -69,7 +70,7 @@ hold buffers in runs/scan_chain_order.rst.
 | Hold, func and shift, every corner | at least 0 | +8.1 ps (FF), +17.6 ps (SS, shift), +20.2 ps (TT) | signoff-rel9_fix |
 | dsp_rst_n to det_ready, clu_valid, clu_type[0] and clu_type[1], SS | within the 1,250 ps reset bound | +172.1, +139.6, +135.6 and +113.0 ps of slack | make check-views on rel9_fix, block side (runs/release9.rst) |
 | Transition, data / clock pins | 150 / 60 ps | passed; clock 44.5 ps at TT | signoff-rel9_fix |
-| Transition on clock paths (SDC), every clock-tree pin, SS, TT and FF, both modes | 75 ps | release 1.5: missed (Open items); 72.73 ps at SS on rel11_eco, before the clock-layer ECO | make check-layout, rel11_eco |
+| Transition on clock paths (SDC), every clock-tree pin, SS, TT and FF, both modes | 75 ps | release 1.5: missed (Open items); 74.49 ps at SS on rel11_eco2, before the clock-layer ECO | make check-layout, rel11_eco2 |
 | Static IR drop | at most 2% | 1.39% on the worse rail (9.7 mV) | signoff-rel9_fix |
 | DRC deck, LVS (no class beyond a stock block's) | none | passed | signoff-rel9_fix |
 | Die area | at most 60,281 um2 | 60,280 um2 | signoff-rel9_fix (goals) |
@@ -164,9 +165,12 @@ database has the change yet.
 - sundog_pcc:electrical:slew/func/TT: clkbuf_0_neighbor_clk/A 93.82 ps, u_neighbor_gate.u_icg/GCLK 90.86 ps (limit 75 ps).
 - sundog_pcc:electrical:slew/shift/SS: clkbuf_0_neighbor_clk/A 134.8 ps, u_neighbor_gate.u_icg/GCLK 132.9 ps (limit 75 ps).
 - sundog_pcc:electrical:slew/shift/TT: clkbuf_0_neighbor_clk/A 93.82 ps, u_neighbor_gate.u_icg/GCLK 90.86 ps (limit 75 ps).
-- The release chain at 5c4ff53 ran only through the first timing ECO and its sign-off run (runs/release11.rst): on this
-  machine the flow took 2 h 5 min and each full detailed route about an hour. The worst clock-tree pin of rel11_eco,
-  clkbuf_leaf_67_moment_clk/A, stands 2.27 ps under the limit at SS, and the clock-layer ECO routes its trunk again.
+- The release chain at 5c4ff53 ran only through the second hold round (rel11_eco2; runs/release11.rst): on this
+  machine the flow took 2 h 5 min and each full detailed route about an hour, so the clock-layer passes would take
+  several hours more. The worst clock-tree pin,
+  clkbuf_leaf_67_moment_clk/A, stands 2.27 ps under the limit at SS on rel11_eco and 0.51 ps under it on rel11_eco2
+  (74.49 ps, make check-layout); its transition comes mostly from its trunk wire, which the clock-layer ECO routes
+  again, so it may miss the limit on release_fix. Nothing in the chain mends it yet.
 - Utilization stays at 34.5% in the frozen outline (doc/plan.rst, RTL freeze).
 - Hold repair costs 9,462 buffers on rel8_fix: 7,303 in the flow and 2,159 in the two ECO rounds (scripts/scan_link_leaves.tcl).
   6,406 of them stand on scan links whose two flops hang on different clock leaves, because the chains are stitched
