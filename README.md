@@ -159,7 +159,8 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
 ## Open items
 The first four are release 1.5's misses of the SDC's 75 ps limit on clock-path transitions, as a build of cad0179 from
 a clean checkout reported them (not run here); the same two pins in func and shift mode. The first timing ECO's ICGx4
-mends them on rel11_eco (45.2 ps at the gate's output at SS, 38.3 ps at TT; runs/release11.rst), but no released
+mends them on rel11_eco (at SS 45.2 ps at the gate's output and 50.9 ps at the root buffer's input, at TT 30.2 and
+38.3 ps; runs/release11.rst), but no released
 database has the change yet.
 - sundog_pcc:electrical:slew/func/SS: clkbuf_0_neighbor_clk/A 134.8 ps, u_neighbor_gate.u_icg/GCLK 132.9 ps (limit 75 ps).
 - sundog_pcc:electrical:slew/func/TT: clkbuf_0_neighbor_clk/A 93.82 ps, u_neighbor_gate.u_icg/GCLK 90.86 ps (limit 75 ps).
