@@ -105,9 +105,37 @@ of a moment_clk leaf buffer, clkbuf_leaf_67_moment_clk, whose transition comes m
 FF against 74.49 ps at SS on rel11_eco2). The clock-layer ECO routes the trunk nets again, so that pin can pass the
 limit on release_fix; nothing in the chain mends it yet.
 
+Clock-layer ECO (rel11_clk)
+---------------------------
+
+``make NUM_CORES=12 clock-eco ECO_SOURCE=release_eco2 ECO_VARIANT=release_clk`` at 2fc6fad (its inputs equal 5c4ff53's
+in content), in the build folder of the runs above, which this machine kept from the day before: 15:55 to 20:19 on
+2026-12-27, the passes at 8 threads (CLOCK_ECO_THREADS). Figures from the pass logs:
+
+================================= =============================================================================
+Pass                              Result
+================================= =============================================================================
+First trunk pass                  26 trunk nets off their layers before it, 1 after (clknet_5_20_0_clk_regs);
+                                  3,822 s; detailed route peak 43.1 GB
+Leaf pass                         0 leaf nets off their layers; 4 s
+Second trunk pass                 5 nets under via blockages routed again; 0 trunk nets off after it; 4,032 s;
+                                  peak 47.7 GB, with about 1 GB of the 16 GB swap file in use at one sample
+Third trunk pass                  nothing to route; 1 s
+Clean pass                        0 signal nets share a marker with a routed clock net; 3,899 s; peak 41.7 GB
+Repair pass                       3 signal nets routed again (_010189_, net16052, _004479_); 0 clock nets off
+                                  their layers; 3,524 s; peak 42.5 GB
+================================= =============================================================================
+
+The trunk net into clkbuf_leaf_67_moment_clk (clknet_3_2_0_moment_clk, 115 um from its driver clkbuf_3_2_0_moment_clk
+to the two far leaves) lay on the trunk layers before the ECO and was not routed again. A scratch timing session
+(func mode, SS, the flow's SPEF; not committed) read 74.48 ps at clkbuf_leaf_67_moment_clk/A on rel11_clk against 74.49 ps on
+rel11_eco2. In the same kind of session on rel11_eco2, the net's driver as BUFx12_ASAP7_75t_SL (the SLVT flavour that
+the swap step could give it) read 71.24 ps there but brought the five leaves of that net 9 ps earlier at SS, after
+the hold rounds; that swap was not made.
+
 Not run
 -------
 
-A sign-off run of the second hold round (rel11_eco2), the clock-layer ECO, the swap step, the
-views and the full sign-off run of release_fix with the change, and make test-check-layout as a whole (the new case
-was run by hand as above). The committed views and runs/signoff.csv remain release 1.5's.
+A sign-off run of the second hold round (rel11_eco2) and of rel11_clk, and make test-check-layout as a whole (the new
+case was run by hand as above). At the time of writing, the swap step, the views and the full sign-off run of
+release_fix with the change had not run; the committed views and runs/signoff.csv remain release 1.5's.
