@@ -5,13 +5,13 @@ Sundog-PCC is placed in the chip as one hard macro. It is a flat ASAP7 block wit
 trees and scan chains, and a supply mesh up to M9. The chip connects the two dsp_clk streams, three clock pins, two
 resets, the test controls and the M9 supply straps, and it places the block as it was built.
 
-The block handed off is release 1.5, run rel9_fix, whose recorded sign-off run signoff-rel9_fix ended in SIGNOFF PASS
-(runs/release9.rst): setup +46.8 ps, hold +8.1 ps at FF, +17.6 ps at SS and +20.2 ps at TT, IR drop 1.39% on the
-worse rail, 48.95 mW, cell area 10,703 um2. Its pins, outline, supply straps and LEF are those of releases 1.0 to 1.4.
-Its clock skew at SS is 70.3 ps (core_clk) and 29.4 ps (dsp_clk), and its Liberty views are within 3.49 ps (SS) and
-2.18 ps (FF) of the block's own port timing (make check-layout and make check-views on rel9_fix). Unless
+The block handed off is release 1.6, run rel11_fix, whose recorded sign-off run signoff-rel11_fix ended in SIGNOFF PASS
+(runs/release11.rst): setup +49.7 ps, hold +7.9 ps at FF, +20.3 ps at SS (shift) and +21.8 ps at TT, IR drop 1.39% on
+the worse rail, 48.95 mW, cell area 10,714 um2. Its pins, outline, supply straps and LEF are those of releases 1.0 to 1.5.
+Its clock skew at SS is 68.1 ps (core_clk) and 28.6 ps (dsp_clk), and its Liberty views are within 3.46 ps (SS) and
+2.18 ps (FF) of the block's own port timing (make check-layout and make check-views on rel11_fix). Unless
 another run is named, the other figures here come from release 1.0 (run rel3_eco2, runs/release3.rst) and have not
-been measured again on release 1.5. The block has 66,493 cells
+been measured again on release 1.6. The block has 66,493 cells
 after synthesis and 87,266 logic cells after the timing ECOs of release 1.0 (make check-layout on rel3_eco2).
 
 Outline and placement
@@ -112,8 +112,8 @@ scan_clk          10,000       shift  50 / 8            not measured      551.5 
 Periods and uncertainties are those of constraints/func.sdc and constraints/shift.sdc. The skew figures (SS / FF, ps)
 are make check-layout's on rel3_eco2, as the spread of late register clock arrivals at each corner, against a limit of
 80 ps. The insertion delay (SS / FF, ps) is sign-off's mean clock arrival at the registers in signoff-rel3_eco2, which
-is also the reference that the stream budgets count from. Every SDC limits clock transitions to 75 ps, which release
-1.5 misses at one clock gate (Known weaknesses).
+is also the reference that the stream budgets count from. Every SDC limits clock transitions to 75 ps; release 1.6
+meets it with 0.52 ps to spare at its worst pin (Known weaknesses).
 
 - Each domain's clock passes a clock mux (pcc_clock_mux, an AO22x2 with an INVx1 on test_mode). u_core_clock_mux and
   u_dsp_clock_mux pass core_clk and dsp_clk while test_mode is 0 and scan_clk while it is 1.
@@ -225,8 +225,8 @@ Views
 -----
 
 ``make views FLOW_VARIANT=release_fix`` writes the views of the signed-off database into build/views/release_fix/,
-and ``make check-views`` checks them. The LEF and both Liberty views of release 1.5 are committed under views/, written
-from rel10_fix (the same database as rel9_fix, remade by make signoff) with each pin's timing groups in a sorted order.
+and ``make check-views`` checks them. The LEF and both Liberty views of release 1.6 are committed under views/, written
+from rel11_fix with each pin's timing groups in a sorted order.
 doc/plan.rst (Hand-off views) gives how they are written and the 5 ps tolerance of the Liberty check.
 
 ============================ ========================================================================================
@@ -272,11 +272,11 @@ The kit's fakeram macros have one typical Liberty view and no layout. These figu
 Known weaknesses
 ----------------
 
-- Release 1.5 misses the SDC's 75 ps limit on clock-path transitions at u_neighbor_gate's clock gate, an ICGx1 that
+- Release 1.5 missed the SDC's 75 ps limit on clock-path transitions at u_neighbor_gate's clock gate, an ICGx1 that
   drives its subtree's root buffer over about 90 um of trunk wire: 134.8 ps at clkbuf_0_neighbor_clk/A and 132.9 ps at
-  the gate's GCLK at SS, 93.8 and 90.9 ps at TT, in both modes (a build of cad0179 from a clean checkout). The views
-  time that net as it is. The release chain now gives the gate an ICGx4 in its first timing ECO, which read 50.9 ps at
-  the root buffer's input at SS on rel11_eco (runs/release11.rst); no released database has it yet.
+  the gate's GCLK at SS, 93.8 and 90.9 ps at TT, in both modes (a build of cad0179 from a clean checkout). Release 1.6
+  gives the gate an ICGx4; its worst clock-tree pin, clkbuf_leaf_67_moment_clk/A, reads 74.48 ps at SS, 0.52 ps under
+  the limit (make check-layout on rel11_fix, runs/release11.rst).
 
 - In release 1.0, 58 routed clock wires left their layer ranges (make check-layout on rel3_eco2): the detailed router
   leaves the trunks' M5 and M6 guides for short M4 steps (runs/clock_layers.rst). Release 1.1 routes those nets again

@@ -65,6 +65,8 @@ rel10_fix   81ec457  swap ECO (41) +47 (41) 0        +8 (41)  -          0     2
 rel11       cad0179  GDS (42)      -        -        -        -          -     20,281       release11.rst
 rel11_eco   5c4ff53  timing (43)   +46 (43) 0        +5 (43)  -          0     20,407       release11.rst
 rel11_eco2  5c4ff53  ECO (43)      -        -        -        -          -     20,421       release11.rst
+rel11_clk   2fc6fad  clock (44)    -        -        -        -          -     20,421       release11.rst
+rel11_fix   7d63332  swap (44)     +50 (44) 0        +8 (44)  -          0     20,421       release11.rst
 =========== ======== ============= ======== ======== ======== ========== ===== ============ ===================================
 
 (1) With pin access skipped by a scratch hook: no pin of the rotated cell table has an access point, so the route is
@@ -228,7 +230,11 @@ whose new clock_slew check failed on it (153.51 ps at clkbuf_0_neighbor_clk/A at
 
 (43) The first timing ECO with u_neighbor_gate.u_icg as an ICGx4 (RELEASE_GATE_SIZES). signoff-rel11_eco failed only
 rebuilt (no views of this variant; 29 passed); electrical passed. make check-layout: clock_slew passed, worst 72.73 ps
-at SS. rel11_eco2, the second hold round, has no sign-off run (area from make check-layout); the chain stopped there.
+at SS. rel11_eco2, the second hold round, has no sign-off run (area from make check-layout).
+
+(44) The clock-layer ECO at 2fc6fad on rel11_eco2 (inputs equal 5c4ff53's in content), the swap step with an empty
+list, views committed at 7d63332; the recorded run signoff-rel11_fix at 7d63332, SIGNOFF PASS with 29 passed. Area is
+make check-layout's (cells 10,714 um2, macros 9,707 um2); clock_slew passed, worst 74.48 ps at SS.
 
 runs/signoff.csv is written by the sign-off command (``signoff run ... --record``), not by hand; its figures are those of
-run signoff-rel9_fix, the last run with --record.
+run signoff-rel11_fix, the last run with --record.

@@ -109,7 +109,7 @@ Clock-layer ECO (rel11_clk)
 ---------------------------
 
 ``make NUM_CORES=12 clock-eco ECO_SOURCE=release_eco2 ECO_VARIANT=release_clk`` at 2fc6fad (its inputs equal 5c4ff53's
-in content), in the build folder of the runs above, which this machine kept from the day before: 15:55 to 20:19 on
+in content), in the build folder of the runs above, which this machine kept: 15:55 to 20:19 on
 2026-12-27, the passes at 8 threads (CLOCK_ECO_THREADS). Figures from the pass logs:
 
 ================================= =============================================================================
@@ -133,9 +133,31 @@ rel11_eco2. In the same kind of session on rel11_eco2, the net's driver as BUFx1
 the swap step could give it) read 71.24 ps there but brought the five leaves of that net 9 ps earlier at SS, after
 the hold rounds; that swap was not made.
 
+Swap, views and sign-off (rel11_fix)
+------------------------------------
+
+By a script of release-final's own commands at 2fc6fad: make eco-swap with the empty RELEASE_SWAPS (``eco_swap: no
+swaps``; 20:19 to 20:28), sign-off's parasitics group on release_fix (3 of 3 passed, 291 s), make views (to 20:45) and
+make views-commit (check-views: LEF VIEW PASS; SS largest difference -3.46 ps at clu_data[79], FF -2.18 ps at
+clu_data[0], tolerance 5 ps). The LEF equals release 1.5's; both Liberty views changed and were committed (7d63332).
+
+The recorded run at 7d63332, ``make -k -j2 -o finish signoff check-views FLOW_VARIANT=release_fix NUM_CORES=10
+SIGNOFF_FLAGS=--record`` (20:49 to 21:33): **signoff-rel11_fix, SIGNOFF PASS** (29 passed; not applicable: frozen,
+antenna, levels, faults, record). Setup +49.7 ps (func SS); hold +7.9 ps (FF, both modes), +20.3 ps (shift SS),
++32.1 ps (func SS), +21.8 ps (TT) (hold.rpt of each mode and corner); IR drop 1.39% (VSS, 9.75 mV); 48.95 mW; cell
+area 10,714 um2; five mutants survive, as before. In the same make call scan-sim-final passed (11,013 flops in 8
+chains), fourstate passed, check-views passed, and make check-layout passed every check but utilization (34.5%,
+listed): clock_slew worst 74.48 ps at SS, 67.33 ps at TT and 65.04 ps at FF, each at clkbuf_leaf_67_moment_clk/A in
+both modes (14,739 clock pins); clock_skew core_clk 68.1 ps SS / 43.2 ps FF, dsp_clk 28.6 / 7.6 ps; clock_layers 0
+off (246 trunk and 1,116 leaf nets); SLVT 5.3%. make exits non-zero on the utilization check.
+
+CI: bash .ci/run in a fresh clone of 7d63332 (env -i, empty HOME, NUM_CORES=3, beside the recorded run): exit 0 in
+40 min 24 s.
+
 Not run
 -------
 
-A sign-off run of the second hold round (rel11_eco2) and of rel11_clk, and make test-check-layout as a whole (the new
-case was run by hand as above). At the time of writing, the swap step, the views and the full sign-off run of
-release_fix with the change had not run; the committed views and runs/signoff.csv remain release 1.5's.
+A sign-off run of the second hold round (rel11_eco2) and of rel11_clk (rel11_fix's database is the same), make
+test-check-layout as a whole (the new case was run by hand as above), and ``signoff run ... --release`` on rel11_fix.
+The two pins of u_neighbor_gate's net were read on rel11_eco only; on rel11_fix the check reports each session's worst
+pin.

@@ -7,25 +7,24 @@ frame summary on a second stream. It is one flat block on ASAP7 with ten fakeram
 with both streams on a 600 MHz asynchronous dsp_clk, and it is handed to chip integration as a hard macro
 (doc/integration.rst).
 
-![Clock nets of release 1.5 (run rel9_fix): trunks on M5-M7, leaves on M2-M4, macros outlined](runs/rel9_fix.png)
+![Clock nets of release 1.6 (run rel11_fix): trunks on M5-M7, leaves on M2-M4, macros outlined](runs/rel11_fix.png)
 
 The cell table stands unrotated at the west edge with its pins facing east, the sort list and the four detection banks
 along the north edge, the union table and moment macros at the north-east corner, and the stream pins along the south
 edge. The die is 346.14 x 174.15 um, fixed at RTL freeze.
 
 ## Status
-Every SDC limits clock-path transitions to 75 ps, and release 1.5 misses that limit at one clock gate, which its
-sign-off runs did not report (Open items, first four). The release chain now gives that gate, u_neighbor_gate.u_icg,
-an ICGx4 in its first timing ECO, and `make check-layout` judges every clock-tree pin against the SDC's clock-path
-limit at SS, TT and FF in both modes (5c4ff53). From an empty build folder on this machine the chain at 5c4ff53 ran
-through the first timing ECO and its sign-off run (runs rel11 and rel11_eco, runs/release11.rst): on rel11_eco the
-gate's output reads 45.2 ps and the worst clock-tree pin 72.73 ps at SS (make check-layout), and signoff-rel11_eco
-failed only the rebuilt check, which a variant without views fails (29 passed; setup +45.5 ps, hold +4.7 ps). The
-second hold round (rel11_eco2) ran too, without a sign-off run; the clock-layer ECO, the views and the sign-off run of
-release_fix have not run with the change.
-The hand-off database, views/ and runs/signoff.csv therefore remain release 1.5's. A `make signoff` at this commit
-builds a new database, whose views are not expected to equal the committed ones: its rebuilt check would then fail
-until the views are written from that database and committed (`make views-commit FLOW_VARIANT=release_fix`).
+Release 1.6 is the database rel11_fix (runs/release11.rst). It mends release 1.5's misses of the SDC's 75 ps limit on
+clock-path transitions at u_neighbor_gate's clock gate (Open items): the release chain's first timing ECO gives that
+gate an ICGx4 (5c4ff53), and `make check-layout` judges every clock-tree pin against the SDC's clock-path limit at SS,
+TT and FF in both modes. The chain ran on this machine from an empty build folder at 5c4ff53 (flow at cad0179, whose
+flow inputs equal 5c4ff53's in content) through the second hold round, and at 2fc6fad (the same inputs) through the
+clock-layer ECO, the swap step (its list now empty), sign-off's parasitics and the views; the views were committed
+(7d63332), and the recorded run at 7d63332, **signoff-rel11_fix, ended in SIGNOFF PASS** (29 passed; not applicable: frozen, antenna, levels, faults, record; setup +49.7 ps, hold +7.9 ps at FF). In the same make call
+scan-sim-final, fourstate and check-views passed, and check-layout passed but for utilization (listed): its worst
+clock-tree pin is clkbuf_leaf_67_moment_clk/A at 74.48 ps at SS, 0.52 ps under the limit (Open items). runs/signoff.csv
+holds its figures. Release 1.6 is therefore, like 1.5, not the product of one make call at one commit. Rows of the
+table below that name signoff-rel9_fix were not read again on rel11_fix.
 
 `make signoff` from a clean checkout judges the hand-off database: with no FLOW_VARIANT it runs the release chain to
 release_fix with its views (81ec457; before that commit it judged the flow's own variant, the database before the
@@ -50,7 +49,7 @@ release-final's own commands (the Makefile now sets CLOCK_ECO_THREADS=8), follow
 parasitics. The views were written at cd72a64 and committed at 026422d, and the recorded run at 026422d,
 **signoff-rel9_fix, ended in SIGNOFF PASS** (29 passed; not applicable: frozen, antenna, levels, faults, record), in
 both modes at every corner. In the same make call scan-sim-final, fourstate and check-views passed, and check-layout
-passed but for utilization (listed). runs/signoff.csv holds its figures. Release 1.5 is therefore not the product of
+passed but for utilization (listed). Release 1.5 is therefore not the product of
 one make call at one commit.
 
 Release 1.4 (tag v1.4, rel8_fix), 1.3 (tag v1.3, rel7_fix, runs/release7.rst), 1.2 (tag v1.2, rel6_clk), 1.1 (tag
@@ -60,28 +59,28 @@ hold buffers in runs/scan_chain_order.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Workload frame, clustered scene | at most 40,000 cycles | 26,384 cycles | signoff-rel9_fix (bench) |
+| Workload frame, clustered scene | at most 40,000 cycles | 26,384 cycles | signoff-rel11_fix (bench) |
 | Worst measured frame (one detection per cell) | at most 40,000 cycles | 27,528 cycles | signoff-rel9_fix (bench) |
-| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff-rel9_fix (bench, gatesim) |
+| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff-rel11_fix (bench, gatesim) |
 | Line and branch coverage | 90% | 99.8% lines, 99.5% branches | signoff-rel9_fix |
 | Mutants caught, all / control | 85% / 70% | 96.7% / 80% | signoff-rel9_fix |
 | Equivalence, synthesized against final netlist | equivalent | passed, 11,017 registers | signoff-rel9_fix |
-| Setup, func, SS with aged derate and 5% OCV | at least 0 | +46.8 ps | signoff-rel9_fix |
-| Hold, func and shift, every corner | at least 0 | +8.1 ps (FF), +17.6 ps (SS, shift), +20.2 ps (TT) | signoff-rel9_fix |
+| Setup, func, SS with aged derate and 5% OCV | at least 0 | +49.7 ps | signoff-rel11_fix |
+| Hold, func and shift, every corner | at least 0 | +7.9 ps (FF), +20.3 ps (SS, shift), +21.8 ps (TT) | signoff-rel11_fix |
 | dsp_rst_n to det_ready, clu_valid, clu_type[0] and clu_type[1], SS | within the 1,250 ps reset bound | +172.1, +139.6, +135.6 and +113.0 ps of slack | make check-views on rel9_fix, block side (runs/release9.rst) |
 | Transition, data / clock pins | 150 / 60 ps | passed; clock 44.5 ps at TT | signoff-rel9_fix |
-| Transition on clock paths (SDC), every clock-tree pin, SS, TT and FF, both modes | 75 ps | release 1.5: missed (Open items); 74.49 ps at SS on rel11_eco2, before the clock-layer ECO | make check-layout, rel11_eco2 |
-| Static IR drop | at most 2% | 1.39% on the worse rail (9.7 mV) | signoff-rel9_fix |
-| DRC deck, LVS (no class beyond a stock block's) | none | passed | signoff-rel9_fix |
-| Die area | at most 60,281 um2 | 60,280 um2 | signoff-rel9_fix (goals) |
-| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, rel9_fix |
-| Clock skew per domain (register arrival spread) | 80 ps | core_clk 70.3 ps at SS, 44.6 ps at FF; dsp_clk 29.4 ps at SS, 8.3 ps at FF | make check-layout, rel9_fix |
-| Clock trunks on M5-M7, leaves on M2-M4 | no wire off | 0 wires off | make check-layout, rel9_fix |
-| SLVT share of cells | at most 25% | 5.3% | make check-layout, rel9_fix |
-| Utilization | 53% starting figure | 34.5%, open (frozen 2:1 outline) | make check-layout, rel9_fix |
-| Liberty views against the block's port timing | within 5 ps | 3.49 ps (SS, clu_data[79] late rise), 2.18 ps (FF, clu_data[0] early fall) | make check-views, rel9_fix |
-| Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,493 | signoff-rel9_fix (size) |
-| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 1,281 s (NUM_CORES=6, beside a sign-off run) | bash .ci/run in a fresh clone of 6ee7751, env -i, empty HOME |
+| Transition on clock paths (SDC), every clock-tree pin, SS, TT and FF, both modes | 75 ps | 74.48 ps at SS (clkbuf_leaf_67_moment_clk/A), 67.33 ps at TT, 65.04 ps at FF | make check-layout, rel11_fix |
+| Static IR drop | at most 2% | 1.39% on the worse rail (9.75 mV) | signoff-rel11_fix |
+| DRC deck, LVS (no class beyond a stock block's) | none | passed | signoff-rel11_fix |
+| Die area | at most 60,281 um2 | 60,280 um2 | signoff-rel11_fix (goals) |
+| Scan shift through all eight chains, final netlist | every chain | passed, 11,013 flops | make scan-sim-final, rel11_fix |
+| Clock skew per domain (register arrival spread) | 80 ps | core_clk 68.1 ps at SS, 43.2 ps at FF; dsp_clk 28.6 ps at SS, 7.6 ps at FF | make check-layout, rel11_fix |
+| Clock trunks on M5-M7, leaves on M2-M4 | no wire off | 0 wires off | make check-layout, rel11_fix |
+| SLVT share of cells | at most 25% | 5.3% | make check-layout, rel11_fix |
+| Utilization | 53% starting figure | 34.5%, open (frozen 2:1 outline) | make check-layout, rel11_fix |
+| Liberty views against the block's port timing | within 5 ps | 3.46 ps (SS, clu_data[79] late rise), 2.18 ps (FF, clu_data[0] early fall) | make check-views, rel11_fix |
+| Synthesized cells against 1.5 x the planned 100,000 | at most 150,000 | 66,493 | signoff-rel11_fix (size) |
+| Test command in a fresh clone, bare environment | exit 0, about 20 min | exit 0 in 2,424 s (NUM_CORES=3, beside a sign-off run) | bash .ci/run in a fresh clone of 7d63332, env -i, empty HOME |
 
 ## Commands
 
@@ -153,25 +152,26 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
 | constraints/, tech/ | SDC by mode with the derate file; the technology set-up script |
 | flow/, scripts/ | the flow configuration and hooks; own checks, view writers, scan simulation |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
-| views/ | the committed LEF and Liberty views of release 1.5 (generated by `make views` on rel10_fix at cb7100d, which remade rel9_fix's database) |
+| views/ | the committed LEF and Liberty views of release 1.6 (generated by `make views` on rel11_fix at 2fc6fad; the LEF is unchanged since release 1.5) |
 | runs/ | the runs table and a record of each run that decided something |
 
 ## Open items
 The first four are release 1.5's misses of the SDC's 75 ps limit on clock-path transitions, as a build of cad0179 from
-a clean checkout reported them (not run here); the same two pins in func and shift mode. The first timing ECO's ICGx4
-mends them on rel11_eco (at SS 45.2 ps at the gate's output and 50.9 ps at the root buffer's input, at TT 30.2 and
-38.3 ps; runs/release11.rst), but no released
-database has the change yet.
-- sundog_pcc:electrical:slew/func/SS: clkbuf_0_neighbor_clk/A 134.8 ps, u_neighbor_gate.u_icg/GCLK 132.9 ps (limit 75 ps).
-- sundog_pcc:electrical:slew/func/TT: clkbuf_0_neighbor_clk/A 93.82 ps, u_neighbor_gate.u_icg/GCLK 90.86 ps (limit 75 ps).
-- sundog_pcc:electrical:slew/shift/SS: clkbuf_0_neighbor_clk/A 134.8 ps, u_neighbor_gate.u_icg/GCLK 132.9 ps (limit 75 ps).
-- sundog_pcc:electrical:slew/shift/TT: clkbuf_0_neighbor_clk/A 93.82 ps, u_neighbor_gate.u_icg/GCLK 90.86 ps (limit 75 ps).
-- The release chain at 5c4ff53 ran only through the second hold round (rel11_eco2; runs/release11.rst): on this
-  machine the flow took 2 h 5 min and each full detailed route about an hour, so the clock-layer passes would take
-  several hours more. The worst clock-tree pin,
-  clkbuf_leaf_67_moment_clk/A, stands 2.27 ps under the limit at SS on rel11_eco and 0.51 ps under it on rel11_eco2
-  (74.49 ps, make check-layout); its transition comes mostly from its trunk wire, which the clock-layer ECO routes
-  again, so it may miss the limit on release_fix. Nothing in the chain mends it yet.
+a clean checkout reported them (not run here); the same two pins in func and shift mode. Release 1.6 (rel11_fix)
+gives that gate an ICGx4: make check-layout on rel11_fix passes clock_slew at every corner in both modes. The gate's
+two pins were read on rel11_eco only (at SS 45.2 ps at the gate's output and 50.9 ps at the root buffer's input, at
+TT 30.2 and 38.3 ps; runs/release11.rst); rel11_fix's check reports the worst pin of each session, not these two.
+- sundog_pcc:electrical:slew/func/SS: release 1.5 clkbuf_0_neighbor_clk/A 134.8 ps, u_neighbor_gate.u_icg/GCLK 132.9 ps (limit 75 ps).
+- sundog_pcc:electrical:slew/func/TT: release 1.5 clkbuf_0_neighbor_clk/A 93.82 ps, u_neighbor_gate.u_icg/GCLK 90.86 ps (limit 75 ps).
+- sundog_pcc:electrical:slew/shift/SS: release 1.5 clkbuf_0_neighbor_clk/A 134.8 ps, u_neighbor_gate.u_icg/GCLK 132.9 ps (limit 75 ps).
+- sundog_pcc:electrical:slew/shift/TT: release 1.5 clkbuf_0_neighbor_clk/A 93.82 ps, u_neighbor_gate.u_icg/GCLK 90.86 ps (limit 75 ps).
+- The worst clock-tree pin of release 1.6, clkbuf_leaf_67_moment_clk/A, stands 0.52 ps under the 75 ps limit at SS
+  (74.48 ps, make check-layout on rel11_fix). Its transition comes mostly from the 115 um of trunk wire from its driver
+  clkbuf_3_2_0_moment_clk; nothing in the chain holds it below the limit by a margin, and another placement or route
+  can put it over. The driver's SLVT flavour read 71.24 ps in a scratch session but moved five leaves 9 ps earlier at
+  SS after the hold rounds, and was not made (runs/release11.rst).
+- On this machine the release chain took 2 h 5 min for the flow, about an hour for each full detailed route and
+  4 h 24 min for the clock-layer ECO; it ran in parts over two sessions (runs/release11.rst), not as one make call.
 - Utilization stays at 34.5% in the frozen outline (doc/plan.rst, RTL freeze).
 - Hold repair costs 9,462 buffers on rel8_fix: 7,303 in the flow and 2,159 in the two ECO rounds (scripts/scan_link_leaves.tcl).
   6,406 of them stand on scan links whose two flops hang on different clock leaves, because the chains are stitched
@@ -199,6 +199,7 @@ database has the change yet.
   rel9 two ungated leaves (5 and 2 registers) stayed 20.4 and 24.1 ps after their branch's mean at the tree step
   (runs/release9.rst).
 - `signoff run signoff/sundog_pcc.toml -D variant=release_fix --release -j 3` on rel9_fix at 026422d (own --out, beside
-  the recorded run and CI) ended in SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels, faults).
+  the recorded run and CI) ended in SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels, faults); it has
+  not run on rel11_fix.
 - fakeram timing, power and IR figures rest on the typical-only views and are estimates; the layout checks judge the
   macros by their abstracts.
