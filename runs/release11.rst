@@ -151,6 +151,11 @@ listed): clock_slew worst 74.48 ps at SS, 67.33 ps at TT and 65.04 ps at FF, eac
 both modes (14,739 clock pins); clock_skew core_clk 68.1 ps SS / 43.2 ps FF, dsp_clk 28.6 / 7.6 ps; clock_layers 0
 off (246 trunk and 1,116 leaf nets); SLVT 5.3%. make exits non-zero on the utilization check.
 
+Scratch timing sessions on rel11_fix with sign-off's parasitics (SS.spef, TT.spef; func mode; scripts not committed):
+u_neighbor_gate.u_icg/GCLK 44.92 ps and clkbuf_0_neighbor_clk/A 50.54 ps at SS, 29.98 and 38.01 ps at TT (rising; the
+named pins of release 1.5's misses); clkbuf_leaf_67_moment_clk/A 74.48 ps at SS and 67.33 ps at TT, as make
+check-layout read it on the flow's SPEF.
+
 CI: bash .ci/run in a fresh clone of 7d63332 (env -i, empty HOME, NUM_CORES=3, beside the recorded run): exit 0 in
 40 min 24 s.
 
@@ -159,5 +164,4 @@ Not run
 
 A sign-off run of the second hold round (rel11_eco2) and of rel11_clk (rel11_fix's database is the same), make
 test-check-layout as a whole (the new case was run by hand as above), and ``signoff run ... --release`` on rel11_fix.
-The two pins of u_neighbor_gate's net were read on rel11_eco only; on rel11_fix the check reports each session's worst
-pin.
+The scratch sessions below ran in func mode only; make check-layout covers shift mode.

@@ -158,9 +158,9 @@ Verilog, KLayout with its Python module, Python 3, tclsh, and ImageMagick's conv
 ## Open items
 The first four are release 1.5's misses of the SDC's 75 ps limit on clock-path transitions, as a build of cad0179 from
 a clean checkout reported them (not run here); the same two pins in func and shift mode. Release 1.6 (rel11_fix)
-gives that gate an ICGx4: make check-layout on rel11_fix passes clock_slew at every corner in both modes. The gate's
-two pins were read on rel11_eco only (at SS 45.2 ps at the gate's output and 50.9 ps at the root buffer's input, at
-TT 30.2 and 38.3 ps; runs/release11.rst); rel11_fix's check reports the worst pin of each session, not these two.
+gives that gate an ICGx4: make check-layout on rel11_fix passes clock_slew at every corner in both modes, and a
+scratch timing session on rel11_fix with sign-off's parasitics (func mode) read u_neighbor_gate.u_icg/GCLK at 44.92 ps
+and clkbuf_0_neighbor_clk/A at 50.54 ps at SS, 29.98 and 38.01 ps at TT (runs/release11.rst).
 - sundog_pcc:electrical:slew/func/SS: release 1.5 clkbuf_0_neighbor_clk/A 134.8 ps, u_neighbor_gate.u_icg/GCLK 132.9 ps (limit 75 ps).
 - sundog_pcc:electrical:slew/func/TT: release 1.5 clkbuf_0_neighbor_clk/A 93.82 ps, u_neighbor_gate.u_icg/GCLK 90.86 ps (limit 75 ps).
 - sundog_pcc:electrical:slew/shift/SS: release 1.5 clkbuf_0_neighbor_clk/A 134.8 ps, u_neighbor_gate.u_icg/GCLK 132.9 ps (limit 75 ps).
